@@ -19,7 +19,8 @@ Byte *k* of any byte vector (header window, line, read data) occupies bits
 ``[8k+7:8k]``. Multi-byte packet fields are in network order, so the
 EtherType is ``{byte 12, byte 13}``.
 
-Packet memory is addressed in 32-byte lines (24-bit line address). A packet
+Packet memory is addressed in 32-byte lines (24-bit line address, wrapping
+at the top). A packet
 starts on a line boundary, and its handle is the line address of its byte 0.
 Each thread owns a 256-byte *window* of its packet, eight lines (slots 0 to 7),
 which is held in the core's local buffer.
@@ -122,8 +123,9 @@ The parser reads the window as follows.
 #. EtherType 0x8847 or 0x8848 starts an MPLS stack at ``l2``. Labels are read
    until the one whose bottom-of-stack bit (bit 0 of the label's byte 2) is
    set, at most four. ``l3`` is ``l2 + 4 * mpls_count``. After the bottom label,
-   the IP version nibble at ``l3`` (high nibble) gives IPv4 (4) or IPv6 (6).
-   Four labels without a bottom give kind *other*.
+   the IP version nibble at ``l3`` (high nibble) gives IPv4 (4) or IPv6 (6),
+   and any other version gives kind *other*. Four labels without a bottom give
+   kind *other*.
 #. Without MPLS, EtherType 0x0800 is IPv4 and 0x86DD is IPv6 at ``l3 = l2``.
    Any other EtherType gives kind *other*.
 #. IPv4 with IHL of 5 or more: ``l4 = l3 + 4 * IHL``, protocol at ``l3 + 9``,
@@ -175,8 +177,9 @@ A thread is free when its enable bit is set and it is not busy. Dispatch
 makes it busy, and the partition's release report makes it free again. The
 picker rotates over the six partitions, starting after the last one picked and
 skipping a partition with no free thread or no dispatch credit. Within the
-partition it rotates over the six cores in the same way, and takes the
-lowest-numbered free thread of that core. Each accepted header gives exactly
+partition it rotates over the six cores in the same way, with a pointer of
+its own for each partition, and takes the lowest-numbered free thread of that
+core. After reset the first pick is partition 0, core 0. Each accepted header gives exactly
 one dispatch notice, on the core port of the chosen core. Headers are
 dispatched in the order in which they were accepted.
 
@@ -326,8 +329,9 @@ The engine keeps one edit record per thread: an edit point *B*, a zero run
 *B* to ``B + Z - 1``, and memory byte ``i - S`` from ``B + Z`` on. A notice
 composes into the record when the thread has no edit yet or when its offset
 lies from *B* to ``B + Z``, which covers pushing and popping tags and labels at
-one place. A notice at any other offset is accepted and ignored, and the
-window keeps its former bytes.
+one place. A notice at any other offset, or one that would take *S* outside
+-512 to 511, is accepted and ignored, and the window keeps its former bytes.
+The zero run is held to the window, so *Z* never exceeds ``256 - B``.
 
 The partition applies one edit at a time. ``core_ed_ready`` is low on all six
 cores of a partition while an edit is in progress there. Reads of the edited
@@ -553,7 +557,8 @@ THREAD_EN resets to every thread below ``THREADS`` enabled. Macro *m* is
 Templates
 ~~~~~~~~~
 
-A template word holds eight ranges of 32 bits:
+A template word holds eight ranges of 32 bits, range *w* at bits
+``[32w+31:32w]``:
 
 .. list-table::
    :header-rows: 1
@@ -773,7 +778,7 @@ spine ports:
 
 Credits start full at reset: the partition holds ``VOQ_DEPTH`` (4) request
 credits for each bank, and the top holds ``DSP_CREDITS`` (4) dispatch credits
-and ``RET_CREDITS`` (8) return credits for each partition. A partition sends
+and ``RET_CREDITS`` (10) return credits for each partition. A partition sends
 at most one request per cycle, and only with a credit for the line's bank.
 Each ``cfg_valid`` gets one ``cfg_rvalid``, and the top has one template
 access outstanding at a time.

@@ -38,7 +38,7 @@ package pfe_pkg;
 
   // queue and credit depths, derived in the specification
   parameter int BANK_CREDITS = 8;
-  parameter int RET_CREDITS = 8;
+  parameter int RET_CREDITS = 10;
   parameter int VOQ_DEPTH = 4;
   parameter int DSP_CREDITS = 4;
   parameter int ALIGN_LINES = 10;

@@ -1,0 +1,649 @@
+#!/usr/bin/env python3
+# Crossbar queue simulation
+
+import argparse
+import random
+import sys
+import time
+from collections import deque
+from concurrent.futures import ProcessPoolExecutor
+from dataclasses import dataclass, replace
+
+import pfe_model
+
+PARTS = 6
+BANKS = 8
+COLUMNS = 3
+CORES_PER_PART = 6
+TEMPLATE_LINES = 4
+LATENCY_MIN = 2
+LATENCY_MAX = 12
+WRITE_QUEUE_DEPTH = 2
+EXPAND_CYCLES = 2
+WHEEL = 64
+
+# Acceptance for a candidate depth: the dispatch rate and the per-cycle
+# probability that a sender finds the credit pool of one queue empty.
+RATE_TARGET = 0.999
+FULL_TARGET = 0.01
+
+BANK_FUNCTIONS = {
+    "xor": pfe_model.bank_of,
+    "low": lambda line: line & (BANKS - 1),
+}
+
+
+@dataclass(frozen=True)
+class Config:
+    voq_depth: int
+    bank_credits: int
+    ret_credits: int
+    dsp_credits: int = pfe_model.DSP_CREDITS
+    alignment: int = 1
+    bank_function: str = "xor"
+    one_grant_per_part: bool = True
+    cycles: int = 30000
+    warmup: int = 3000
+    seed: int = 1
+
+
+class Occupancy:
+    def __init__(self, name, instances, depth):
+        self.name = name
+        self.depth = depth
+        self.counts = [[0] * (depth + 1) for _ in range(instances)]
+
+    def pooled(self):
+        return [sum(row[level] for row in self.counts) for level in range(self.depth + 1)]
+
+    def mean(self):
+        pooled = self.pooled()
+        return sum(level * count for level, count in enumerate(pooled)) / sum(pooled)
+
+    def full(self):
+        return max(row[self.depth] / sum(row) for row in self.counts)
+
+    def worst_mean(self):
+        return max(sum(level * count for level, count in enumerate(row)) / sum(row) for row in self.counts)
+
+    def percentile(self, fraction):
+        return percentile(dict(enumerate(self.pooled())), fraction)
+
+
+def percentile(counts, fraction):
+    limit = fraction * sum(counts.values())
+    running = 0
+    for value in sorted(counts):
+        running += counts[value]
+        if running >= limit:
+            return value
+    return None
+
+
+def column(part):
+    return part % COLUMNS
+
+
+def simulate(config):
+    rng = random.Random(config.seed)
+    randrange = rng.randrange
+    bank_of = BANK_FUNCTIONS[config.bank_function]
+    voq_depth = config.voq_depth
+    bank_credits = config.bank_credits
+    ret_credits = config.ret_credits
+    dsp_credits = config.dsp_credits
+
+    # Flop stages between a partition and the crossbars at the east end,
+    # either way: the partition's boundary register, the top's boundary
+    # register in the partition's column and one spine stage for each column
+    # further east.
+    east = [2 + COLUMNS - 1 - column(part) for part in range(PARTS)]
+
+    # Dispatch runs from the west end: the dispatcher's output register, one
+    # stage per column up to the partition's, and the partition's register.
+    west = [3 + column(part) for part in range(PARTS)]
+
+    # event wheels
+    dispatch_due = [[] for _ in range(WHEEL)]
+    dispatch_credit_due = [[] for _ in range(WHEEL)]
+    request_due = [[] for _ in range(WHEEL)]
+    request_credit_due = [[] for _ in range(WHEEL)]
+    store_due = [[] for _ in range(WHEEL)]
+    return_due = [[] for _ in range(WHEEL)]
+    return_credit_due = [[] for _ in range(WHEEL)]
+
+    # dispatcher and expanders
+    dispatch_credit = [dsp_credits] * PARTS
+    last_part = PARTS - 1
+    last_core = [CORES_PER_PART - 1] * PARTS
+    expander = [deque() for _ in range(PARTS)]
+    headers_held = [0] * PARTS
+
+    # request crossbar
+    request_credit = [[voq_depth] * BANKS for _ in range(PARTS)]
+    voq = [[deque() for _ in range(BANKS)] for _ in range(PARTS)]
+    voq_length = [0] * (PARTS * BANKS)
+    voq_total = [0] * PARTS
+    request_pointer = [0] * PARTS
+    bank_pointer = [0] * BANKS
+
+    # banks and return crossbar
+    bank_credit = [bank_credits] * BANKS
+    booked = [set() for _ in range(BANKS)]
+    store = [[deque() for _ in range(PARTS)] for _ in range(BANKS)]
+    store_length = [0] * (BANKS * PARTS)
+    store_total = [0] * BANKS
+    store_pointer = [0] * BANKS
+    port_pointer = [0] * PARTS
+
+    # partition return side
+    return_credit = [ret_credits] * PARTS
+    return_buffer = [deque() for _ in range(PARTS)]
+    write_queue = [[0] * CORES_PER_PART for _ in range(PARTS)]
+    ready_dropped = [[False] * CORES_PER_PART for _ in range(PARTS)]
+
+    # statistics
+    stats = {
+        "voq": Occupancy("request VOQ (per partition and bank)", PARTS * BANKS, voq_depth),
+        "voq_credit": Occupancy("request credits in use", PARTS * BANKS, voq_depth),
+        "bank": Occupancy("bank credits in use (per bank)", BANKS, bank_credits),
+        "store": Occupancy("return store (per bank)", BANKS, bank_credits),
+        "store_dest": Occupancy("return store queue (per bank and partition)", BANKS * PARTS, bank_credits),
+        "return_buffer": Occupancy("partition return buffer", PARTS, ret_credits),
+        "return_credit": Occupancy("return credits in use", PARTS, ret_credits),
+        "expander": Occupancy("expander headers", PARTS, dsp_credits),
+    }
+    voq_counts = stats["voq"].counts
+    voq_credit_counts = stats["voq_credit"].counts
+    bank_counts = stats["bank"].counts
+    store_counts = stats["store"].counts
+    store_dest_counts = stats["store_dest"].counts
+    buffer_counts = stats["return_buffer"].counts
+    return_credit_counts = stats["return_credit"].counts
+    expander_counts = stats["expander"].counts
+    latency = {}
+    accepted = 0
+    granted = 0
+    consumed = 0
+    bank_waiting = 0
+    part_waiting = 0
+
+    total = config.warmup + config.cycles
+    for cycle in range(total):
+        slot = cycle % WHEEL
+        measuring = cycle >= config.warmup
+
+        # deliver dispatches and credits
+        for part, core, handle in dispatch_due[slot]:
+            for window_line in range(TEMPLATE_LINES):
+                last = window_line == TEMPLATE_LINES - 1
+                expander[part].append((bank_of(handle + window_line), core, last))
+        dispatch_due[slot] = []
+        for part in dispatch_credit_due[slot]:
+            dispatch_credit[part] += 1
+        dispatch_credit_due[slot] = []
+        for part, bank in request_credit_due[slot]:
+            request_credit[part][bank] += 1
+        request_credit_due[slot] = []
+        for part in return_credit_due[slot]:
+            return_credit[part] += 1
+        return_credit_due[slot] = []
+
+        # deliver requests into the VOQs
+        for part, bank, line in request_due[slot]:
+            voq[part][bank].append(line)
+            voq_length[part * BANKS + bank] += 1
+            voq_total[part] += 1
+        request_due[slot] = []
+
+        # deliver bank returns into the return stores
+        for bank, part, line in store_due[slot]:
+            store[bank][part].append(line)
+            store_length[bank * PARTS + part] += 1
+            store_total[bank] += 1
+        store_due[slot] = []
+
+        # deliver returns into the partition buffers
+        for part, line in return_due[slot]:
+            return_buffer[part].append(line)
+        return_due[slot] = []
+
+        # dispatch one header
+        for step in range(1, PARTS + 1):
+            part = (last_part + step) % PARTS
+            if dispatch_credit[part]:
+                break
+        else:
+            part = None
+        if part is not None:
+            last_part = part
+            core = (last_core[part] + 1) % CORES_PER_PART
+            last_core[part] = core
+            dispatch_credit[part] -= 1
+            headers_held[part] += 1
+            handle = randrange(1 << pfe_model.ADDR_BITS) // config.alignment * config.alignment
+            handle %= 1 << pfe_model.ADDR_BITS
+            dispatch_due[(cycle + west[part] + EXPAND_CYCLES) % WHEEL].append((part, core, handle))
+            if measuring:
+                accepted += 1
+
+        # send one line request per partition
+        for part in range(PARTS):
+            queue = expander[part]
+            if not queue:
+                continue
+            bank, core, last = queue[0]
+            if not request_credit[part][bank]:
+                continue
+            queue.popleft()
+            request_credit[part][bank] -= 1
+            request_due[(cycle + east[part]) % WHEEL].append((part, bank, (core, cycle)))
+            if last:
+                headers_held[part] -= 1
+                dispatch_credit_due[(cycle + west[part]) % WHEEL].append(part)
+
+        # allocate the request crossbar, partitions first, then banks
+        asking = [[] for _ in range(BANKS)]
+        for part in range(PARTS):
+            if not voq_total[part]:
+                continue
+            start = request_pointer[part]
+            for step in range(BANKS):
+                bank = (start + step) % BANKS
+                if voq_length[part * BANKS + bank] and bank_credit[bank]:
+                    asking[bank].append(part)
+                    if config.one_grant_per_part:
+                        break
+        for bank in range(BANKS):
+            if not asking[bank]:
+                continue
+            start = bank_pointer[bank]
+            part = min(asking[bank], key=lambda candidate: (candidate - start) % PARTS)
+
+            # Move the pointers only on a grant, so that the two stages do
+            # not lock into step.
+            request_pointer[part] = (bank + 1) % BANKS
+            bank_pointer[bank] = (part + 1) % PARTS
+
+            line = voq[part][bank].popleft()
+            voq_length[part * BANKS + bank] -= 1
+            voq_total[part] -= 1
+            bank_credit[bank] -= 1
+            request_credit_due[(cycle + east[part]) % WHEEL].append((part, bank))
+            if measuring:
+                granted += 1
+
+            # Give each return its own cycle at the bank port, since a bank
+            # returns at most one line per cycle.
+            returned = cycle + 1 + LATENCY_MIN + randrange(LATENCY_MAX - LATENCY_MIN + 1)
+            if returned in booked[bank]:
+                free = [when for when in range(cycle + 1 + LATENCY_MIN, cycle + 2 + LATENCY_MAX)
+                        if when not in booked[bank]]
+                returned = free[randrange(len(free))]
+            booked[bank].add(returned)
+            store_due[(returned + 1) % WHEEL].append((bank, part, line))
+        for bank in range(BANKS):
+            booked[bank].discard(cycle)
+
+        if measuring:
+            bank_waiting += sum(voq_length)
+
+        # allocate the return crossbar, banks first, then partitions
+        offering = [[] for _ in range(PARTS)]
+        for bank in range(BANKS):
+            if not store_total[bank]:
+                continue
+            start = store_pointer[bank]
+            for step in range(PARTS):
+                part = (start + step) % PARTS
+                if store_length[bank * PARTS + part] and return_credit[part]:
+                    offering[part].append(bank)
+                    break
+        for part in range(PARTS):
+            if not offering[part]:
+                continue
+            start = port_pointer[part]
+            bank = min(offering[part], key=lambda candidate: (candidate - start) % BANKS)
+            store_pointer[bank] = (part + 1) % PARTS
+            port_pointer[part] = (bank + 1) % BANKS
+
+            line = store[bank][part].popleft()
+            store_length[bank * PARTS + part] -= 1
+            store_total[bank] -= 1
+            bank_credit[bank] += 1
+            return_credit[part] -= 1
+            return_due[(cycle + 1 + east[part]) % WHEEL].append((part, line))
+
+        if measuring:
+            part_waiting += sum(store_length)
+
+        # consume returned lines into the core write queues
+        for part in range(PARTS):
+            queues = write_queue[part]
+            dropped = ready_dropped[part]
+
+            # Every core reads in every cycle, so a write queue drains only
+            # when its read port drops ready, and never two cycles in a row.
+            for core in range(CORES_PER_PART):
+                if queues[core] == WRITE_QUEUE_DEPTH and not dropped[core]:
+                    queues[core] -= 1
+                    dropped[core] = True
+                else:
+                    dropped[core] = False
+
+            buffer = return_buffer[part]
+            if buffer and queues[buffer[0][0]] < WRITE_QUEUE_DEPTH:
+                core, sent = buffer.popleft()
+                queues[core] += 1
+                return_credit_due[(cycle + east[part]) % WHEEL].append(part)
+                if measuring:
+                    consumed += 1
+                    latency[cycle - sent] = latency.get(cycle - sent, 0) + 1
+
+        if not measuring:
+            continue
+
+        # sample occupancies
+        for index in range(PARTS * BANKS):
+            part, bank = divmod(index, BANKS)
+            voq_counts[index][voq_length[index]] += 1
+            voq_credit_counts[index][voq_depth - request_credit[part][bank]] += 1
+        for bank in range(BANKS):
+            bank_counts[bank][bank_credits - bank_credit[bank]] += 1
+            store_counts[bank][store_total[bank]] += 1
+        for index in range(BANKS * PARTS):
+            store_dest_counts[index][store_length[index]] += 1
+        for part in range(PARTS):
+            buffer_counts[part][len(return_buffer[part])] += 1
+            return_credit_counts[part][ret_credits - return_credit[part]] += 1
+            expander_counts[part][headers_held[part]] += 1
+
+    cycles = config.cycles
+    return {
+        "config": config,
+        "header_rate": accepted / cycles,
+        "line_rate": granted / cycles,
+        "consumed_rate": consumed / cycles,
+        "bank_waiting": bank_waiting / cycles / BANKS,
+        "part_waiting": part_waiting / cycles / PARTS,
+        "latency_mean": sum(value * count for value, count in latency.items()) / max(consumed, 1),
+        "latency_tail": percentile(latency, 0.999),
+        "stats": stats,
+    }
+
+
+# Crossbars with one FIFO per input, or one queue per input and output
+
+def bare_switch(inputs, outputs, load, virtual, cycles=20000, warmup=2000, seed=7):
+    rng = random.Random(seed)
+    queues = [[deque() for _ in range(outputs if virtual else 1)] for _ in range(inputs)]
+    input_pointer = [0] * inputs
+    output_pointer = [0] * outputs
+    delivered = 0
+    lengths = {}
+
+    for cycle in range(warmup + cycles):
+        # arrivals, or a full backlog when saturated
+        for source in range(inputs):
+            if load is None:
+                while sum(len(queue) for queue in queues[source]) < 2 * outputs:
+                    destination = rng.randrange(outputs)
+                    queues[source][destination if virtual else 0].append(destination)
+            elif rng.random() < load:
+                destination = rng.randrange(outputs)
+                queues[source][destination if virtual else 0].append(destination)
+
+        # each input offers one request
+        asking = [[] for _ in range(outputs)]
+        for source in range(inputs):
+            if virtual:
+                start = input_pointer[source]
+                for step in range(outputs):
+                    destination = (start + step) % outputs
+                    if queues[source][destination]:
+                        asking[destination].append(source)
+                        break
+            elif queues[source][0]:
+                asking[queues[source][0][0]].append(source)
+
+        # each output grants one
+        for destination in range(outputs):
+            if not asking[destination]:
+                continue
+            start = output_pointer[destination]
+            source = min(asking[destination], key=lambda candidate: (candidate - start) % inputs)
+            output_pointer[destination] = (source + 1) % inputs
+            input_pointer[source] = (destination + 1) % outputs
+            queues[source][destination if virtual else 0].popleft()
+            if cycle >= warmup:
+                delivered += 1
+
+        if cycle >= warmup:
+            for row in queues:
+                length = sum(len(queue) for queue in row)
+                lengths[length] = lengths.get(length, 0) + 1
+
+    samples = cycles * inputs
+    mean = sum(length * count for length, count in lengths.items()) / samples
+    running = 0
+    for length in sorted(lengths):
+        running += lengths[length]
+        if running >= 0.999 * samples:
+            break
+    return delivered / cycles / outputs, delivered / cycles / inputs, mean, length
+
+
+def mdone(load):
+    return load * load / (2 * (1 - load))
+
+
+def round_trips():
+    # Count from taking a credit to its return being usable, for a partition
+    # in the westmost column, with the mean bank latency.
+    stages = 2 + COLUMNS - 1
+    mean_latency = (LATENCY_MIN + LATENCY_MAX) / 2
+    return {
+        "voq": 2 * stages,
+        "bank": 3 + mean_latency,
+        "return": 1 + 2 * stages,
+    }
+
+
+def hol_bound(inputs, outputs):
+    ratio = outputs / inputs
+    return (1 + ratio) - (1 + ratio * ratio) ** 0.5
+
+
+# Reporting
+
+class Tee:
+    def __init__(self, *streams):
+        self.streams = streams
+
+    def write(self, text):
+        for stream in self.streams:
+            stream.write(text)
+
+    def flush(self):
+        for stream in self.streams:
+            stream.flush()
+
+
+def run_all(configs, jobs, label):
+    started = time.time()
+    results = []
+    with ProcessPoolExecutor(max_workers=jobs) as pool:
+        for result in pool.map(simulate, configs):
+            results.append(result)
+            config = result["config"]
+            print(f"  {label}: VOQ {config.voq_depth:2d}, bank {config.bank_credits:2d}, "
+                  f"return {config.ret_credits:2d}, {alignment_name(config)}: "
+                  f"{result['header_rate']:.4f} headers/cycle ({time.time() - started:.1f} s)", flush=True)
+    return results
+
+
+def alignment_name(config):
+    if config.alignment == 1:
+        name = "any handle"
+    else:
+        name = f"{config.alignment * pfe_model.LINE_BYTES} B aligned"
+    if config.bank_function != "xor":
+        name += ", bank from line bits [2:0]"
+    if not config.one_grant_per_part:
+        name += ", no limit of one grant per partition"
+    return name
+
+
+def print_queues(result):
+    print(f"  {'queue':46s} {'depth':>5s} {'mean':>6s} {'p99.9':>5s} {'P(full)':>8s}")
+    for occupancy in result["stats"].values():
+        print(f"  {occupancy.name:46s} {occupancy.depth:5d} {occupancy.mean():6.3f} "
+              f"{occupancy.percentile(0.999):5d} {occupancy.full():8.4f}")
+
+
+# Bank credits may run out more often than the others
+FULL_TARGETS = {"bank": 0.10}
+
+
+def acceptable(result, queue):
+    full_target = FULL_TARGETS.get(queue, FULL_TARGET)
+    return result["header_rate"] >= RATE_TARGET and result["stats"][queue].full() <= full_target
+
+
+def sweep(name, results, queue, value):
+    print(f"\n{name} sweep (P(full) is of {result_name(results[0], queue)}, worst instance)")
+    print(f"  {'depth':>5s} {'headers':>8s} {'lines':>6s} {'mean':>6s} {'p99.9':>5s} {'P(full)':>8s} "
+          f"{'latency':>7s} {'p99.9':>5s}")
+    chosen = None
+    for result in results:
+        occupancy = result["stats"][queue]
+        passed = acceptable(result, queue)
+        if passed and chosen is None:
+            chosen = value(result["config"])
+        print(f"  {value(result['config']):5d} {result['header_rate']:8.4f} {result['line_rate']:6.3f} "
+              f"{occupancy.mean():6.3f} {occupancy.percentile(0.999):5d} {occupancy.full():8.4f} "
+              f"{result['latency_mean']:7.2f} {result['latency_tail']:5d}{'  meets target' if passed else ''}")
+    return chosen
+
+
+def result_name(result, queue):
+    return result["stats"][queue].name
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cycles", type=int, default=60000, help="measured cycles per run")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--log", help="also write the report to this file")
+    arguments = parser.parse_args()
+    if arguments.log:
+        sys.stdout = Tee(sys.stdout, open(arguments.log, "w"))
+    started = time.time()
+    cycles = arguments.cycles
+
+    # planned loads against the queuing model
+    bank_load = TEMPLATE_LINES / BANKS
+    part_load = TEMPLATE_LINES / PARTS
+    print("Planned loads at one header per cycle with four-line templates")
+    for name, load in (("bank", bank_load), ("partition port", part_load)):
+        print(f"  {name}: rho {load:.3f}, M/D/1 mean queue rho^2 / (2(1 - rho)) = {mdone(load):.3f}")
+    print("  (\"Design Tradeoffs for Embedded Network Processors\", Section 3.3)")
+
+    # head-of-line blocking against virtual output queues
+    print("\nBare crossbars, uniform random destinations, one FIFO per input (HOL) or one queue per output (VOQ).")
+    print("A backlogged input always holds twice as many requests as there are outputs.")
+    print(f"  {'crossbar':18s} {'queues':6s} {'offered':>8s} {'per output':>10s} {'per input':>9s} "
+          f"{'queue':>6s} {'p99.9':>5s}")
+    switches = (("requests 6 to 8", PARTS, BANKS, part_load, bank_load),
+                ("returns 8 to 6", BANKS, PARTS, bank_load, part_load))
+    for name, inputs, outputs, load, output_load in switches:
+        for virtual in (False, True):
+            for offered in (None, load):
+                per_output, per_input, queue, tail = bare_switch(inputs, outputs, offered, virtual, cycles // 4)
+                offered_text = "backlog" if offered is None else f"{offered:.3f}"
+                queue_text = f"{'-':>6s} {'-':>5s}" if offered is None else f"{queue:6.2f} {tail:5d}"
+                print(f"  {name:18s} {'VOQ' if virtual else 'HOL':6s} {offered_text:>8s} {per_output:10.3f} "
+                      f"{per_input:9.3f} {queue_text}", flush=True)
+                if offered is None and not virtual:
+                    saturation = per_output
+        bound = hol_bound(inputs, outputs) * inputs / outputs
+        print(f"  {name}: HOL saturates at {saturation:.3f} per output here, {bound:.3f} for a large switch")
+        print(f"  of this shape ((1 + M/N) - sqrt(1 + (M/N)^2) per input), against a planned load of {output_load:.3f}")
+
+    # sweep each depth with the other two generous
+    generous = Config(voq_depth=8, bank_credits=16, ret_credits=16, cycles=cycles)
+    print(f"\nSweeps, {cycles} measured cycles per run, one header offered every cycle")
+    bank_runs = [replace(generous, bank_credits=depth) for depth in range(6, 14)]
+    return_runs = [replace(generous, ret_credits=depth) for depth in range(6, 13)]
+    results = run_all(bank_runs + return_runs, arguments.jobs, "sweep")
+    bank_results = results[:len(bank_runs)]
+    return_results = results[len(bank_runs):]
+
+    print(f"\nA depth meets the target when at least {RATE_TARGET} headers per cycle are dispatched")
+    print(f"and no instance of its queue finds its credits all in use in more than {FULL_TARGET:.0%} of cycles.")
+    print(f"Bank credits may all be in use in up to {FULL_TARGETS['bank']:.0%} of cycles, because each one is a")
+    print("271-bit return store entry in every bank (2,168 flops at the top).")
+    bank_credits = sweep("BANK_CREDITS", bank_results, "bank", lambda config: config.bank_credits)
+    ret_credits = sweep("RET_CREDITS", return_results, "return_credit", lambda config: config.ret_credits)
+    if None in (bank_credits, ret_credits):
+        print("\nFAIL: a sweep found no depth that meets the target")
+        return 1
+
+    # sweep the request queues behind the chosen bank and return credits
+    voq_runs = [replace(generous, bank_credits=bank_credits, ret_credits=ret_credits, voq_depth=depth)
+                for depth in range(1, 7)]
+    voq_results = run_all(voq_runs, arguments.jobs, "sweep")
+    voq_depth = sweep("VOQ_DEPTH", voq_results, "voq_credit", lambda config: config.voq_depth)
+    if None in (bank_credits, ret_credits, voq_depth):
+        print("\nFAIL: a sweep found no depth that meets the target")
+        return 1
+
+    # check the chosen depths together, on three handle alignments
+    chosen = replace(generous, voq_depth=voq_depth, bank_credits=bank_credits, ret_credits=ret_credits)
+    finals = [
+        chosen,
+        replace(chosen, seed=2),
+        replace(chosen, alignment=2048 // pfe_model.LINE_BYTES),
+        replace(chosen, alignment=256 // pfe_model.LINE_BYTES),
+        replace(chosen, alignment=256 // pfe_model.LINE_BYTES, bank_function="low"),
+        replace(chosen, one_grant_per_part=False),
+    ]
+    print("\nChosen depths together")
+    final_results = run_all(finals, arguments.jobs, "final")
+    failed = False
+    for result in final_results:
+        config = result["config"]
+        print(f"\n{alignment_name(config)}, seed {config.seed}: {result['header_rate']:.4f} headers/cycle, "
+              f"{result['line_rate']:.3f} lines/cycle granted, {result['consumed_rate']:.3f} consumed")
+        print(f"  line latency from request to consumption: mean {result['latency_mean']:.2f}, "
+              f"p99.9 {result['latency_tail']} cycles")
+        print(f"  waiting per bank {result['bank_waiting']:.3f} (M/D/1 {mdone(bank_load):.3f}), "
+              f"per partition port {result['part_waiting']:.3f} (M/D/1 {mdone(part_load):.3f})")
+        print_queues(result)
+        if config.bank_function == "xor" and config.one_grant_per_part:
+            for queue in ("bank", "return_credit", "voq_credit"):
+                if not acceptable(result, queue):
+                    print(f"  FAIL: {result_name(result, queue)} misses the target")
+                    failed = True
+
+    # derive each depth as load times round trip plus an allowance
+    trips = round_trips()
+    base = final_results[0]["stats"]
+    print("\nCredit depths: load x round trip (westmost column, mean bank latency) + allowance")
+    print(f"  {'credit':14s} {'load':>6s} {'trip':>5s} {'product':>7s} {'worst mean':>10s} {'depth':>5s} "
+          f"{'allowance':>9s}")
+    for name, load, trip, queue, depth in (
+            ("VOQ_DEPTH", part_load / BANKS, trips["voq"], "voq_credit", voq_depth),
+            ("BANK_CREDITS", bank_load, trips["bank"], "bank", bank_credits),
+            ("RET_CREDITS", part_load, trips["return"], "return_credit", ret_credits)):
+        print(f"  {name:14s} {load:6.3f} {trip:5.1f} {load * trip:7.2f} {base[queue].worst_mean():10.2f} "
+              f"{depth:5d} {depth - load * trip:9.2f}")
+
+    print(f"\nchosen: VOQ_DEPTH={voq_depth} BANK_CREDITS={bank_credits} RET_CREDITS={ret_credits} "
+          f"DSP_CREDITS={chosen.dsp_credits}")
+    print(f"queue simulation {'FAILED' if failed else 'done'} in {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
