@@ -329,9 +329,11 @@ The engine keeps one edit record per thread: an edit point *B*, a zero run
 *B* to ``B + Z - 1``, and memory byte ``i - S`` from ``B + Z`` on. A notice
 composes into the record when the thread has no edit yet or when its offset
 lies from *B* to ``B + Z``, which covers pushing and popping tags and labels at
-one place. A notice at any other offset, or one that would take *S* outside
--512 to 511, is accepted and ignored, and the window keeps its former bytes.
-The zero run is held to the window, so *Z* never exceeds ``256 - B``.
+one place. A composing notice at offset *o* with delta *d* keeps *B* (a first
+notice sets ``B = o``) and gives ``S' = S + d``, with ``Z' = Z + d`` for an
+insertion and ``Z' = max(Z + d, o - B)`` for a removal. A notice at any other
+offset, or one that would take *S* outside -512 to 511 or *Z* above 511, is
+accepted and ignored, and the window keeps its former bytes.
 
 The partition applies one edit at a time. ``core_ed_ready`` is low on all six
 cores of a partition while an edit is in progress there. Reads of the edited

@@ -298,10 +298,12 @@ def compose(record, offset, delta):
     if record is None:
         record = EditRecord(offset, 0, 0)
     point, zeros, shift = record
-    if not point <= offset <= point + zeros:
+    if not point <= offset <= point + zeros or not -512 <= shift + delta <= 511:
         return IGNORED
 
     if delta > 0:
+        if zeros + delta > 511:
+            return IGNORED
         return EditRecord(point, zeros + delta, shift + delta)
 
     # A removal eats into the zero run first, and never moves the edit point.
