@@ -1,0 +1,231 @@
+// Ternary classifier
+
+module pfe_classifier
+  import pfe_pkg::*;
+#(
+  parameter int SIDE_W = 1
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               scan_en,
+
+  input  logic               in_valid,
+  input  logic [SIDE_W-1:0]  in_side,
+  input  logic [KEY_W-1:0]   in_key,
+
+  output logic               out_valid,
+  output logic [SIDE_W-1:0]  out_side,
+  output logic [CLASS_W-1:0] out_class,
+
+  input  logic               rule_write,
+  input  logic               rule_read,
+  input  logic [7:0]         rule_addr,
+  input  logic [31:0]        rule_wdata,
+  output logic               rule_rvalid,
+  output logic [31:0]        rule_rdata,
+
+  output logic               active
+);
+
+  localparam int GROUPS = 8;
+  localparam int GROUP_SIZE = RULES / GROUPS;
+
+  localparam logic [1:0] FIELD_VALUE_LO = 2'd0;
+  localparam logic [1:0] FIELD_VALUE_HI = 2'd1;
+  localparam logic [1:0] FIELD_MASK_LO = 2'd2;
+  localparam logic [1:0] FIELD_CTRL = 2'd3;
+
+  logic [31:0]        value_lo [RULES];
+  logic [7:0]         value_hi [RULES];
+  logic [31:0]        mask_lo [RULES];
+  logic [7:0]         mask_hi [RULES];
+  logic [CLASS_W-1:0] rule_class [RULES];
+  logic [RULES-1:0]   rule_valid;
+
+  logic               write_strobe;
+  logic [7:0]         write_addr;
+  logic [31:0]        write_data;
+  logic [31:0]        write_word;
+
+  // Register the write, whose data fans out to every rule
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_strobe <= 1'b0;
+    end else begin
+      write_strobe <= rule_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= rule_addr;
+    write_word <= rule_wdata;
+  end
+
+  // Rule table, one gated clock per field
+  // Reset loads zero through the write path, so every field gate opens in reset.
+  assign write_data = rst_n ? write_word : '0;
+
+  for (genvar rule = 0; rule < RULES; rule++) begin : g_rule
+    logic [3:0] field_enable;
+    logic [3:0] field_clk;
+
+    for (genvar field = 0; field < 4; field++) begin : g_field
+      assign field_enable[field] = !rst_n
+                                || (write_strobe && write_addr == {6'(rule), 2'(field)});
+
+      pfe_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (field_enable[field]),
+        .scan_en   (scan_en),
+        .gated_clk (field_clk[field])
+      );
+    end
+
+    logic [31:0]        stored_value_lo;
+    logic [7:0]         stored_value_hi;
+    logic [31:0]        stored_mask_lo;
+    logic [7:0]         stored_mask_hi;
+    logic [CLASS_W-1:0] stored_class;
+    logic               stored_valid;
+
+    always_ff @(posedge field_clk[FIELD_VALUE_LO]) begin
+      stored_value_lo <= write_data;
+    end
+
+    always_ff @(posedge field_clk[FIELD_VALUE_HI]) begin
+      stored_value_hi <= write_data[7:0];
+    end
+
+    always_ff @(posedge field_clk[FIELD_MASK_LO]) begin
+      stored_mask_lo <= write_data;
+    end
+
+    always_ff @(posedge field_clk[FIELD_CTRL]) begin
+      stored_mask_hi <= write_data[7:0];
+      stored_class <= write_data[13:8];
+      stored_valid <= write_data[31];
+    end
+
+    assign value_lo[rule] = stored_value_lo;
+    assign value_hi[rule] = stored_value_hi;
+    assign mask_lo[rule] = stored_mask_lo;
+    assign mask_hi[rule] = stored_mask_hi;
+    assign rule_class[rule] = stored_class;
+    assign rule_valid[rule] = stored_valid;
+  end
+
+  // Rule read-back
+  logic       read_pending;
+  logic [7:0] read_addr;
+  logic [31:0] read_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      rule_rvalid <= 1'b0;
+    end else begin
+      read_pending <= rule_read;
+      rule_rvalid <= read_pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_addr <= rule_addr;
+  end
+
+  always_comb begin
+    read_word = '0;
+    for (int rule = 0; rule < RULES; rule++) begin
+      if (read_addr[7:2] == 6'(rule)) begin
+        case (read_addr[1:0])
+          FIELD_VALUE_LO: read_word = value_lo[rule];
+          FIELD_VALUE_HI: read_word = {24'h0, value_hi[rule]};
+          FIELD_MASK_LO:  read_word = mask_lo[rule];
+          default:        read_word = {rule_valid[rule], 17'h0, rule_class[rule], mask_hi[rule]};
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rule_rdata <= read_word;
+  end
+
+  // Match stage
+  logic              m_valid;
+  logic [SIDE_W-1:0] m_side;
+  logic [RULES-1:0]  m_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_valid <= 1'b0;
+    end else begin
+      m_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    m_side <= in_side;
+    for (int rule = 0; rule < RULES; rule++) begin
+      m_hit[rule] <= rule_valid[rule]
+                  && ((in_key ^ {value_hi[rule], value_lo[rule]}) & {mask_hi[rule], mask_lo[rule]}) == '0;
+    end
+  end
+
+  // Take the first hit in each group of eight
+  logic               g_valid;
+  logic [SIDE_W-1:0]  g_side;
+  logic [GROUPS-1:0]  g_any;
+  logic [CLASS_W-1:0] g_class [GROUPS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      g_valid <= 1'b0;
+    end else begin
+      g_valid <= m_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    g_side <= m_side;
+    for (int group = 0; group < GROUPS; group++) begin
+      logic [CLASS_W-1:0] first_class;
+      first_class = '0;
+      for (int member = GROUP_SIZE - 1; member >= 0; member--) begin
+        if (m_hit[group * GROUP_SIZE + member]) begin
+          first_class = rule_class[group * GROUP_SIZE + member];
+        end
+      end
+      g_any[group] <= |m_hit[group * GROUP_SIZE +: GROUP_SIZE];
+      g_class[group] <= first_class;
+    end
+  end
+
+  // Take the first group with a hit, else class 0
+  logic [CLASS_W-1:0] final_class;
+
+  always_comb begin
+    final_class = '0;
+    for (int group = GROUPS - 1; group >= 0; group--) begin
+      if (g_any[group]) begin
+        final_class = g_class[group];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= g_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    out_side <= g_side;
+    out_class <= final_class;
+  end
+
+  assign active = m_valid || g_valid || out_valid;
+
+endmodule

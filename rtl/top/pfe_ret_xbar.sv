@@ -1,0 +1,182 @@
+// Return crossbar
+
+module pfe_ret_xbar
+  import pfe_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+  input  logic                        quiet,
+
+  input  logic [BANKS-1:0]            bank_ret_valid,
+  input  logic [BANKS*BANK_TAG_W-1:0] bank_ret_tag,
+  input  logic [BANKS*LINE_W-1:0]     bank_ret_data,
+
+  output logic [BANKS-1:0]            bank_release,
+
+  output logic [PARTS-1:0]            out_valid,
+  output logic [PARTS*TAG_W-1:0]      out_tag,
+  output logic [PARTS*LINE_W-1:0]     out_data,
+  input  logic [PARTS-1:0]            credit_return,
+
+  output logic                        empty
+);
+
+  localparam int CREDIT_W = $clog2(RET_CREDITS + 1);
+
+  logic [BANKS-1:0]            pin_valid;
+  logic [BANKS*BANK_TAG_W-1:0] pin_tag;
+  logic [BANKS*LINE_W-1:0]     pin_data;
+
+  logic [PARTS-1:0][CREDIT_W-1:0] part_credit;
+  logic [PARTS-1:0]    part_ok;
+  logic [PARTS-1:0]    part_ok_early;
+
+  logic [PARTS-1:0]    choice [BANKS];
+  logic [BANKS-1:0]    bank_grant;
+  logic [TAG_W-1:0]    head_tag [BANKS];
+  logic [LINE_W-1:0]   head_data [BANKS];
+  logic [BANKS-1:0]    store_empty;
+
+  logic [BANKS-1:0]    part_request [PARTS];
+  logic [BANKS-1:0]    part_grant [PARTS];
+  logic [BANKS-1:0]    part_last [PARTS];
+
+  // Bank return registers at the pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pin_valid <= '0;
+    end else begin
+      pin_valid <= bank_ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pin_tag <= bank_ret_tag;
+    pin_data <= bank_ret_data;
+  end
+
+  // Return credits per partition
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int part = 0; part < PARTS; part++) begin
+        part_credit[part] <= CREDIT_W'(RET_CREDITS);
+      end
+    end else begin
+      for (int part = 0; part < PARTS; part++) begin
+        if (part_grant[part] != '0 && !credit_return[part]) begin
+          part_credit[part] <= part_credit[part] - CREDIT_W'(1);
+        end else if (part_grant[part] == '0 && credit_return[part]) begin
+          part_credit[part] <= part_credit[part] + CREDIT_W'(1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int part = 0; part < PARTS; part++) begin
+      part_ok[part] = part_credit[part] != '0;
+      part_ok_early[part] = part_ok[part] || credit_return[part];
+    end
+  end
+
+  // One store per bank, returns in the quiet window are dropped
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    logic [BANK_TAG_W-1:0] tag;
+
+    assign tag = pin_tag[bank*BANK_TAG_W +: BANK_TAG_W];
+
+    pfe_ret_store u_store (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .scan_en   (scan_en),
+      .in_valid  (pin_valid[bank] && !quiet),
+      .in_dest   (tag[TAG_W +: PART_W]),
+      .in_tag    (tag[TAG_W-1:0]),
+      .in_data   (pin_data[bank*LINE_W +: LINE_W]),
+      .credit_ok (part_ok_early),
+      .choice    (choice[bank]),
+      .grant     (bank_grant[bank]),
+      .head_tag  (head_tag[bank]),
+      .head_data (head_data[bank]),
+      .empty     (store_empty[bank])
+    );
+  end
+
+  // Each partition port takes one offered line
+  for (genvar part = 0; part < PARTS; part++) begin : g_part
+    always_comb begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        part_request[part][bank] = choice[bank][part] && part_ok[part];
+      end
+    end
+
+    pfe_rr_arbiter #(
+      .WIDTH (BANKS)
+    ) u_output (
+      .request    (part_request[part]),
+      .last_grant (part_last[part]),
+      .grant      (part_grant[part])
+    );
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        part_last[part] <= '0;
+      end else if (part_grant[part] != '0) begin
+        part_last[part] <= part_grant[part];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bank_grant[bank] = 1'b0;
+      for (int part = 0; part < PARTS; part++) begin
+        bank_grant[bank] = bank_grant[bank] || part_grant[part][bank];
+      end
+    end
+  end
+
+  // Partition port registers, which are the first spine stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= '0;
+      bank_release <= '0;
+    end else begin
+      for (int part = 0; part < PARTS; part++) begin
+        out_valid[part] <= |part_grant[part];
+      end
+      bank_release <= bank_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      logic [TAG_W-1:0]  tag;
+      logic [LINE_W-1:0] data;
+      tag = '0;
+      data = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        tag = tag | (part_grant[part][bank] ? head_tag[bank] : '0);
+        data = data | (part_grant[part][bank] ? head_data[bank] : '0);
+      end
+      out_tag[part*TAG_W +: TAG_W] <= tag;
+      out_data[part*LINE_W +: LINE_W] <= data;
+    end
+  end
+
+  // Empty when no line is held and every return credit is home
+  always_comb begin
+    empty = store_empty == '1 && pin_valid == '0 && out_valid == '0 && bank_release == '0;
+    for (int part = 0; part < PARTS; part++) begin
+      empty = empty && part_credit[part] == CREDIT_W'(RET_CREDITS);
+    end
+  end
+
+  // Return credits stay between zero and their depth
+  for (genvar part = 0; part < PARTS; part++) begin : g_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(credit_return[part] && part_credit[part] == CREDIT_W'(RET_CREDITS)));
+  end
+
+endmodule
