@@ -60,9 +60,11 @@ A reset of one domain clears only that domain. Its effect on the others:
 * ``rst_n`` alone: every transfer in flight on the core, header and bank ports
   is dropped, every thread becomes free and empty, and configuration
   registers return to their reset values (rule table invalid, templates
-  invalid). For ``QUIET_CYCLES`` (16) clk cycles after the reset's release,
-  ``hdr_ready`` stays low, every bank return is discarded, and no bank request
-  is issued. Core ports hold ready low for the same window. An AHB transfer
+  invalid). From the assertion of ``rst_n`` until at least ``QUIET_CYCLES``
+  (16) and at most 24 clk cycles after its release, ``hdr_ready`` stays low,
+  every bank return is discarded, and no core port accepts a transfer. Bank
+  requests stop within 3 cycles of the assertion, and the first request
+  after the reset comes after the window. An AHB transfer
   that meets a clk reset waits (``ahb_hreadyout`` low) and completes once the
   clk domain has left reset. A write that was waiting is then performed, and
   a read returns the reset value.
@@ -292,10 +294,13 @@ miss, so the core tells them apart by tag.
 
 * A read whose line is in the buffer when the request is first presented
   (a hit) returns ``core_rd_rvalid`` no more than 6 cycles after that first
-  presentation. An accepted hit returns exactly 5 cycles after acceptance.
+  presentation, unless ``core_rd_ready`` is held low meanwhile for one of the
+  exceptions below. An accepted hit returns exactly 5 cycles after
+  acceptance.
 * ``core_rd_ready`` is low for at most one cycle at a time, except in reset,
   in the quiet window, while BIST runs, and while the core's four miss
-  entries are all waiting.
+  entries are all taken, where a read accepted in the previous cycle counts
+  as taking one.
 * A read of a line that is not yet present (a miss) waits for the line and
   is then answered. The order among misses, and between misses and hits, is
   free. When a waiting read's line arrives, ready drops for one cycle so that
@@ -399,7 +404,7 @@ boundary spread over all eight banks.
 
 A bank accepts a request in every cycle and has no ready. It returns each
 request exactly once, on the same bank port, with the request's tag, 2 to
-``BANK_LATENCY_MAX`` (12) cycles after the request, in any order, at most one
+``BANK_LATENCY_MAX`` (8) cycles after the request, in any order, at most one
 return per cycle. The engine never has more than ``BANK_CREDITS`` (8)
 requests outstanding on one bank.
 
@@ -490,7 +495,7 @@ Registers
      - TMPL_SEL
      - RW
      - 0
-     - [2:0] partition whose templates are read
+     - [2:0] partition whose templates are read (6 and 7 read as 0)
    * - 0x010
      - DISPATCH_COUNT
      - RO
@@ -596,7 +601,8 @@ A write of 1 to ``BIST_CTRL[0]``, or the TAP's MBIST_CTRL instruction, starts
 March C- on all 42 macros. The start is accepted only while the engine is
 idle: dispatch disabled (``CTRL.dispatch_enable`` 0), every credit home and no
 read, line or edit outstanding. Otherwise, or while BIST is already running,
-the start is refused and sets ``refused``. A run takes about 700 cycles, then
+the start is refused and sets ``refused``. Starts and configuration writes
+are ignored while test mode is on. A run takes about 700 cycles, then
 sets ``done``, with ``pass`` when no macro failed. Each failing macro sets its
 fail flag and records the first failing address. When starts from AHB and
 the TAP arrive in the same cycle, one run starts and neither is refused.
@@ -827,6 +833,9 @@ Where requests meet
        release is reported after that.
    * - Template write while a dispatch reads the class
      - The dispatch sees the whole former or the whole new template.
+   * - Rule write while headers are classified
+     - Headers in the classifier's pipeline may see the former or the new
+       rule. Headers accepted after the write's AHB response see the new one.
    * - BIST start during traffic
      - Refused, with the refused flag set.
    * - Starts from AHB and TAP in one cycle

@@ -44,7 +44,7 @@ package pfe_pkg;
   parameter int ALIGN_LINES = 10;
 
   // bank latency bound and the quiet window after a clk reset
-  parameter int BANK_LATENCY_MAX = 12;
+  parameter int BANK_LATENCY_MAX = 8;
   parameter int QUIET_CYCLES = 16;
 
   // request tag fields
