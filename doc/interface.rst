@@ -346,6 +346,10 @@ thread that are accepted after the notice wait until their lines have been
 rebuilt. Reads of the thread accepted before the notice return either the
 former or the edited bytes; the core should let them complete first.
 
+Threads at or above ``THREADS`` do not exist. Reads of them are answered at
+once with data of no defined value, and edit notices and releases for them
+are ignored.
+
 Dispatch notice and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -587,9 +591,11 @@ A range covers window bytes ``base + start`` to ``base + start + length - 1``,
 clipped to the window. The template fetches each line that an enabled range
 touches.
 
-Writes to TEMPLATE go to every partition. Words 0 to 6 are held until word 7
-of the same class is written, which stores the whole template and marks the
-class valid. A dispatch that reads a template while it is being written sees
+Writes to TEMPLATE go to every partition. Words 0 to 6 go to one staging
+line, shared by all classes, and a write of word 7 of class *c* stores the
+staged words with word 7 as class *c*'s template and marks the class valid.
+Write a template's words 0 to 6 before its word 7, and don't interleave two
+classes. A dispatch that reads a template while it is being written sees
 either the whole former or the whole new template. Reads return the stored
 word from the partition that TMPL_SEL names. After a reset or a BIST run
 every class is invalid, and a dispatch of an invalid class fetches nothing.
@@ -606,7 +612,8 @@ are ignored while test mode is on. A run takes about 700 cycles, then
 sets ``done``, with ``pass`` when no macro failed. Each failing macro sets its
 fail flag and records the first failing address. When starts from AHB and
 the TAP arrive in the same cycle, one run starts and neither is refused.
-After a run every thread is empty and every template is invalid. Core ports
+After a run every thread is empty, with no edit record, and every template
+is invalid. A thread keeps its packet, so reads refetch its unedited bytes. Core ports
 hold ready low while BIST runs.
 
 TAP

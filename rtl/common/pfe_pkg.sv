@@ -3,7 +3,7 @@
 package pfe_pkg;
 
   // sizing
-  parameter int THREADS = 8;
+  parameter int THREADS = 3;
   parameter int THREAD_W = 3;
   parameter int PARTS = 6;
   parameter int CORES_PER_PART = 6;
