@@ -296,7 +296,9 @@ miss, so the core tells them apart by tag.
   (a hit) returns ``core_rd_rvalid`` no more than 6 cycles after that first
   presentation, unless ``core_rd_ready`` is held low meanwhile for one of the
   exceptions below. An accepted hit returns exactly 5 cycles after
-  acceptance.
+  acceptance. A read counts as a hit only if no edit notice or release of
+  its thread was accepted since the line arrived; otherwise it may be
+  answered as a miss.
 * ``core_rd_ready`` is low for at most one cycle at a time, except in reset,
   in the quiet window, while BIST runs, and while the core's four miss
   entries are all taken, where a read accepted in the previous cycle counts
