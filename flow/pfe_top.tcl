@@ -1,0 +1,76 @@
+# Top layout settings
+
+set design pfe_top
+set partition pfe_cluster
+set sram_cell fakeram7_64x256
+# The platform gives M8 and M9 no resistance, which stops grid analysis:
+# take the extraction rules' values
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+
+# Floorplan
+set channel_width 10.0
+set channel_max 12.0
+set die_ratio 2.0
+set spine_min 120.0
+set edge_margin 2.16
+set macro_halo {5.3 1.08}
+set partition_index_regexp {\[(\d+)\]}
+set core_pins {core_*}
+set east_pins {bank_*}
+set west_pins {hdr_* ahb_* hclk hresetn tap_* tck trst_n scan_* rst_n}
+# The clock pin sits on M7, above the partition's own layers, in the
+# southwest corner and clear of the first M7 strap
+set clock_pin clk
+set clock_pin_layer M7
+set clock_pin_x 1.5
+set pin_layer M5
+set side_pin_layers {M4 M6}
+set pin_spacing_tracks 1
+set signal_layers M2-M7
+
+# Power grid. M8 and M9 carry the bump mesh, with straps of each supply
+# twice the bump pitch apart, under the bumps of that supply.
+set supply_pin_layer M9
+set rail_pitch 0.54
+set strap_m5 {0.12 0.072 5.4 0.30}
+set strap_m6 {0.288 0.096 5.4 0.513}
+set strap_m7 {0.544 0.544 10.8 3.0}
+set bump_pitch 50.0
+set mesh_width 1.6
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_chains 4
+set scan_first_chain 24
+set scan_balance 0.05
+set unscanned_clocks {tck}
+set unscanned_patterns {*reset_sync*}
+set sync_first_stage_patterns {*sync*stage\[0\]*}
+set scan_band 2.0
+set lockup_cell DLLx1_ASAP7_75t_R
+
+# Global placement
+set place_density 0.65
+set channel_density 0
+set stage_band 30.0
+set region_density 0.65
+set spine_regions {
+  {^g_part\[(\d)\]\.u_port\.} port
+  {^g_part\[(\d)\]\.g_\w+\[(\d)\]\.} stage
+  {^u_req_xbar\.bank_req_} east_edge
+  {^u_ret_xbar\.pin_} east_edge
+  {^u_dispatcher\.} west
+  {^u_ctrl\.} west
+  {^u_req_xbar\.} east
+  {^u_ret_xbar\.} east
+}
+
+# Repair
+set scan_enable_fanout 32
+set repair_setup_margin 0.0

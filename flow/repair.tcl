@@ -1,0 +1,42 @@
+# Electrical and timing repair
+
+source [file dirname [info script]]/common.tcl
+source $flow_dir/scan.tcl
+load_stage 6_scan_stitch
+read_constraints
+estimate_parasitics -placement
+
+# Build the scan enable tree with the slew and load repair
+set_max_fanout $scan_enable_fanout [get_ports scan_en]
+repair_design
+
+# Hold the scan enable tree out of timing repair. scan_en is constant in
+# every mode but shift, whose 4 ns cycle the tree meets, while the flow
+# constraints time it at the functional clock and would have the repair
+# rebuild it many times over.
+set tree_nets {}
+foreach level [scan_enable_levels] {
+  foreach net $level {
+    lappend tree_nets [get_nets [$net getName]]
+  }
+}
+set_dont_touch $tree_nets
+repair_timing -setup -setup_margin $repair_setup_margin
+unset_dont_touch $tree_nets
+
+# Report the scan enable tree
+set levels [scan_enable_levels]
+set cells 0
+set widest 0
+foreach level $levels {
+  foreach net $level {
+    set widest [expr {max($widest, [llength [$net getITerms]])}]
+  }
+  incr cells [llength $level]
+}
+puts "scan_en tree: [expr {$cells - 1}] buffers and inverters in [expr {[llength $levels] - 1}] levels, largest fanout $widest"
+
+report_design_area
+report_worst_slack -max
+report_tns
+save_stage 7_repair

@@ -1,0 +1,269 @@
+# Scan procedures
+
+# Port at the root of the clock that reaches a register's clock pin, through
+# buffers, inverters and clock gates, or empty if there is none
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver {}
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set input {}
+    foreach pin [$inst getITerms] {
+      set mterm [$pin getMTerm]
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
+        continue
+      }
+      if {[$mterm getName] in {CLK A}} {
+        set input $pin
+      }
+    }
+    if {$input eq ""} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  return {}
+}
+
+# Net on a port, made if the port has none
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# Instance name as written in chain files and reports
+proc plain_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# Order instances along bands of the given axis, ascending or descending,
+# each band walked in the other direction from the one before
+proc snake {insts axis ascending band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set bands [dict create]
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$axis eq "y"} {
+      set along $y
+      set across $x
+    } else {
+      set along $x
+      set across $y
+    }
+    dict lappend bands [expr {int(floor(double($along) / ($band * $dbu)))}] [list $across $inst]
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$ascending} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set forward 1
+  foreach key $keys {
+    set row [lsort -integer -index 0 [dict get $bands $key]]
+    if {!$forward} {
+      set row [lreverse $row]
+    }
+    foreach item $row {
+      lappend order [lindex $item 1]
+    }
+    set forward [expr {!$forward}]
+  }
+  return $order
+}
+
+# Sort instances by one coordinate
+proc sort_by {insts axis} {
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr {$axis eq "x" ? $x : $y}] $inst]
+  }
+  set sorted {}
+  foreach item [lsort -integer -index 0 $keyed] {
+    lappend sorted [lindex $item 1]
+  }
+  return $sorted
+}
+
+# Cut a list into count pieces whose lengths differ by one at most
+proc cut_evenly {items count} {
+  set pieces {}
+  set total [llength $items]
+  set start 0
+  for {set piece 0} {$piece < $count} {incr piece} {
+    set end [expr {($piece + 1) * $total / $count}]
+    lappend pieces [lrange $items $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $pieces
+}
+
+# A flop may close a chain if it is rising-edge, no synchronizer's first
+# stage, and its output net carries no port
+proc may_end_chain {inst} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  if {[matches_any [plain_name $inst] $::sync_first_stage_patterns]} {
+    return 0
+  }
+  set net [[$inst findITerm QN] getNet]
+  if {$net ne "NULL" && [llength [$net getBTerms]] > 0} {
+    return 0
+  }
+  return 1
+}
+
+# Falling-edge flops first, and an eligible flop last
+proc arrange_ends {chain} {
+  set falling {}
+  set rising {}
+  foreach inst $chain {
+    if {[string match SDFL* [[$inst getMaster] getName]]} {
+      lappend falling $inst
+    } else {
+      lappend rising $inst
+    }
+  }
+  set chain [concat $falling $rising]
+  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
+    if {[may_end_chain [lindex $chain $index]]} {
+      set last [lindex $chain $index]
+      return [concat [lreplace $chain $index $index] [list $last]]
+    }
+  }
+  error "no flop of the chain may end it"
+}
+
+# Output net of a flop, made if the output is open
+proc output_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_[plain_name $inst]_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Wire scan inputs along the chain from in_net and return the last output net
+proc wire_chain {chain in_net} {
+  set net $in_net
+  foreach inst $chain {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $net
+    set net [output_net $inst QN]
+  }
+  return $net
+}
+
+# Lockup latch on the clock of the flop before it, placed beside that flop
+proc add_lockup {name after_inst in_net} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_cell] $name]
+  [$latch findITerm CLK] connect [[$after_inst findITerm CLK] getNet]
+  [$latch findITerm D] connect $in_net
+  set out_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out_net
+  lassign [$after_inst getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Drive an output port from a net, removing a tie cell left on its old net
+proc drive_port {name net} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set old_net [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old_net ne "NULL" && $old_net ne $net} {
+    foreach iterm [$old_net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+      }
+    }
+    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# Chain definition: one line for each scan cell and lockup latch, in shift
+# order from the scan input, with the inversion seen at the cell's output
+proc write_chains {file_name chains} {
+  set out [open $file_name w]
+  puts $out [join {chain scan_in scan_out position kind instance cell clock edge inverted} \t]
+  foreach chain $chains {
+    lassign $chain index scan_in scan_out elements
+    set inverted 0
+    set position 0
+    foreach element $elements {
+      lassign $element kind name cell clock
+      if {$kind eq "flop"} {
+        set inverted [expr {!$inverted}]
+      }
+      set edge [expr {[string match SDFL* $cell] || $kind eq "lockup" ? "fall" : "rise"}]
+      puts $out [join [list $index $scan_in $scan_out $position $kind $name $cell $clock $edge $inverted] \t]
+      incr position
+    }
+  }
+  close $out
+  puts "wrote $file_name"
+}
+
+# Chain elements of instances in this design
+proc chain_elements {insts} {
+  set elements {}
+  foreach inst $insts {
+    set kind [expr {[string match DLL* [[$inst getMaster] getName]] ? "lockup" : "flop"}]
+    lappend elements [list $kind [plain_name $inst] [[$inst getMaster] getName] \
+      [clock_root [$inst findITerm CLK]]]
+  }
+  return $elements
+}
+
+# Nets of the scan enable tree, level by level from the port
+proc scan_enable_levels {} {
+  set levels {}
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $nets] > 0} {
+    lappend levels $nets
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [matches_any [[$inst getMaster] getName] {BUF* INV*}]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $levels
+}
