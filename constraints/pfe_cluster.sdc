@@ -1,0 +1,57 @@
+# Partition constraints
+
+# clk
+if {$::pfe_mode eq "shift"} {
+    set clk_period 4000.0
+} else {
+    set clk_period 666.6
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay -net_delay 0.95
+set_timing_derate -late -cell_delay -net_delay 1.05
+
+# The macro has a typical view only, so its delays carry a 10% derate
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
+
+# Test pins: scan_en and test_mode in each mode
+set mode_pins {func {0 0} shift {1 1} capture {0 1} mbist {0 0}}
+if {[dict exists $mode_pins $::pfe_mode]} {
+    lassign [dict get $mode_pins $::pfe_mode] scan_en_value test_mode_value
+    # scan_en is held for the whole of a test mode, so only that mode's paths are timed
+    set_case_analysis $scan_en_value [get_ports scan_en]
+    # test_mode is a static setting of the TAP, held for the whole of a mode
+    set_case_analysis $test_mode_value [get_ports test_mode]
+}
+
+# Port drivers and loads. Timing views for the top are written without the
+# driver, which would otherwise be counted into every arc of the view.
+if {![info exists ::pfe_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# Spine ports
+set spine_ports {rst_n test_mode scan_* dsp_* req_* ret_* rel_* cfg_* bist_*}
+set spine_inputs [get_ports -filter "direction == input" $spine_ports]
+set spine_outputs [get_ports -filter "direction == output" $spine_ports]
+set_input_delay {*}$clk_outside -max 400 $spine_inputs
+set_input_delay {*}$clk_outside -min 0 $spine_inputs
+set_output_delay {*}$clk_outside -max 400 $spine_outputs
+set_output_delay {*}$clk_outside -min 0 $spine_outputs
+
+# Core ports
+set core_inputs [get_ports -filter "direction == input" core_*]
+set core_outputs [get_ports -filter "direction == output" core_*]
+set_input_delay {*}$clk_outside -max 300 $core_inputs
+set_input_delay {*}$clk_outside -min 0 $core_inputs
+set_output_delay {*}$clk_outside -max 300 $core_outputs
+set_output_delay {*}$clk_outside -min 0 $core_outputs

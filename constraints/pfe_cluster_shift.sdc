@@ -1,0 +1,4 @@
+# Partition, shift mode
+
+set ::pfe_mode shift
+source [file join [file dirname [info script]] pfe_cluster.sdc]

@@ -1,0 +1,4 @@
+# Top, capture mode
+
+set ::pfe_mode capture
+source [file join [file dirname [info script]] pfe_top.sdc]
