@@ -61,8 +61,11 @@ A reset of one domain clears only that domain. Its effect on the others:
   is dropped, every thread becomes free and empty, and configuration
   registers return to their reset values (rule table invalid, templates
   invalid). From the assertion of ``rst_n`` until at least ``QUIET_CYCLES``
-  (16) and at most 24 clk cycles after its release, ``hdr_ready`` stays low,
-  every bank return is discarded, and no core port accepts a transfer. Bank
+  (16) and at most 24 clk cycles after its release, ``hdr_ready`` stays low
+  and every bank return is discarded. The reset reaches each partition
+  through the spine registers, so its core ports stop accepting within 6
+  cycles of the assertion, and whatever they accepted meanwhile is dropped.
+  They accept again within the same 16 to 24 cycles after the release. Bank
   requests stop within 3 cycles of the assertion, and the first request
   after the reset comes after the window. An AHB transfer
   that meets a clk reset waits (``ahb_hreadyout`` low) and completes once the
@@ -610,9 +613,11 @@ March C- on all 42 macros. The start is accepted only while the engine is
 idle: dispatch disabled (``CTRL.dispatch_enable`` 0), every credit home and no
 read, line or edit outstanding. Otherwise, or while BIST is already running,
 the start is refused and sets ``refused``. Starts and configuration writes
-are ignored while test mode is on. A run takes about 700 cycles, then
+are ignored while test mode is on: an AHB write then completes with OKAY
+and changes nothing. A run takes about 700 cycles, then
 sets ``done``, with ``pass`` when no macro failed. Each failing macro sets its
-fail flag and records the first failing address. When starts from AHB and
+fail flag and records the first failing address. The fail flags and
+addresses show the failures found so far while a run is in progress. When starts from AHB and
 the TAP arrive in the same cycle, one run starts and neither is refused.
 After a run every thread is empty, with no edit record, and every template
 is invalid. A thread keeps its packet, so reads refetch its unedited bytes. Core ports

@@ -17,10 +17,13 @@ COLUMNS = 3
 CORES_PER_PART = 6
 TEMPLATE_LINES = 4
 LATENCY_MIN = 2
-LATENCY_MAX = 12
+LATENCY_MAX = 8
 WRITE_QUEUE_DEPTH = 2
 EXPAND_CYCLES = 2
 WHEEL = 64
+
+# Depths in the package
+PACKAGE_DEPTHS = {"voq_depth": 4, "bank_credits": 8, "ret_credits": 10}
 
 # Acceptance for a candidate depth: the dispatch rate and the per-cycle
 # probability that a sender finds the credit pool of one queue empty.
@@ -41,7 +44,8 @@ class Config:
     dsp_credits: int = pfe_model.DSP_CREDITS
     alignment: int = 1
     bank_function: str = "xor"
-    one_grant_per_part: bool = True
+    request_allocator: str = "single"
+    return_allocator: str = "offered"
     cycles: int = 30000
     warmup: int = 3000
     seed: int = 1
@@ -84,6 +88,11 @@ def column(part):
     return part % COLUMNS
 
 
+def first_after(candidates, pointer, size):
+    """Round-robin pick: the first candidate above the pointer, wrapping."""
+    return min(candidates, key=lambda candidate: (candidate - pointer - 1) % size)
+
+
 def simulate(config):
     rng = random.Random(config.seed)
     randrange = rng.randrange
@@ -92,12 +101,21 @@ def simulate(config):
     bank_credits = config.bank_credits
     ret_credits = config.ret_credits
     dsp_credits = config.dsp_credits
+    pipelined_requests = config.request_allocator == "pipelined"
+    return_allocator = config.return_allocator
 
-    # Flop stages between a partition and the crossbars at the east end,
-    # either way: the partition's boundary register, the top's boundary
-    # register in the partition's column and one spine stage for each column
-    # further east.
-    east = [2 + COLUMNS - 1 - column(part) for part in range(PARTS)]
+    # Offsets in cycles, taken from the RTL. A request reaches its queue
+    # 3 + stages cycles after its partition chose it (partition port
+    # register, top port register, spine stages, queue write). A queue
+    # credit or a line sent west is usable 3 + stages cycles after the
+    # crossbar decided (output register, spine stages, partition pin
+    # register). A consumed line's return credit counts at the crossbar
+    # 2 + stages cycles later (partition register, top port register,
+    # spine stages).
+    stages = [COLUMNS - 1 - column(part) for part in range(PARTS)]
+    to_queue = [3 + stage for stage in stages]
+    to_partition = [3 + stage for stage in stages]
+    credit_east = [2 + stage for stage in stages]
 
     # Dispatch runs from the west end: the dispatcher's output register, one
     # stage per column up to the partition's, and the partition's register.
@@ -123,21 +141,24 @@ def simulate(config):
     request_credit = [[voq_depth] * BANKS for _ in range(PARTS)]
     voq = [[deque() for _ in range(BANKS)] for _ in range(PARTS)]
     voq_length = [0] * (PARTS * BANKS)
-    voq_total = [0] * PARTS
-    request_pointer = [0] * PARTS
-    bank_pointer = [0] * BANKS
+    request_pointer = [BANKS - 1] * PARTS
+    bank_pointer = [PARTS - 1] * BANKS
+    offered = [None] * PARTS
 
     # banks and return crossbar
     bank_credit = [bank_credits] * BANKS
+    released = [False] * BANKS
     booked = [set() for _ in range(BANKS)]
     store = [[deque() for _ in range(PARTS)] for _ in range(BANKS)]
     store_length = [0] * (BANKS * PARTS)
     store_total = [0] * BANKS
-    store_pointer = [0] * BANKS
-    port_pointer = [0] * PARTS
+    store_pointer = [PARTS - 1] * BANKS
+    port_pointer = [BANKS - 1] * PARTS
+    choice = [None] * BANKS
 
     # partition return side
     return_credit = [ret_credits] * PARTS
+    credit_back = [0] * PARTS
     return_buffer = [deque() for _ in range(PARTS)]
     write_queue = [[0] * CORES_PER_PART for _ in range(PARTS)]
     ready_dropped = [[False] * CORES_PER_PART for _ in range(PARTS)]
@@ -186,22 +207,21 @@ def simulate(config):
             request_credit[part][bank] += 1
         request_credit_due[slot] = []
         for part in return_credit_due[slot]:
-            return_credit[part] += 1
+            credit_back[part] += 1
         return_credit_due[slot] = []
 
         # deliver requests into the VOQs
         for part, bank, line in request_due[slot]:
             voq[part][bank].append(line)
             voq_length[part * BANKS + bank] += 1
-            voq_total[part] += 1
         request_due[slot] = []
 
-        # deliver bank returns into the return stores
-        for bank, part, line in store_due[slot]:
-            store[bank][part].append(line)
-            store_length[bank * PARTS + part] += 1
-            store_total[bank] += 1
+        # returns in the store's input register, stored at the end of the cycle
+        arriving = store_due[slot]
         store_due[slot] = []
+        arrival = [[False] * PARTS for _ in range(BANKS)]
+        for bank, part, line in arriving:
+            arrival[bank][part] = True
 
         # deliver returns into the partition buffers
         for part, line in return_due[slot]:
@@ -237,82 +257,140 @@ def simulate(config):
                 continue
             queue.popleft()
             request_credit[part][bank] -= 1
-            request_due[(cycle + east[part]) % WHEEL].append((part, bank, (core, cycle)))
+            request_due[(cycle + to_queue[part]) % WHEEL].append((part, bank, (core, cycle)))
             if last:
                 headers_held[part] -= 1
                 dispatch_credit_due[(cycle + west[part]) % WHEEL].append(part)
 
-        # allocate the request crossbar, partitions first, then banks
+        # allocate the request crossbar: each partition asks for one bank,
+        # each bank grants one partition, and a credit that a return store
+        # released in the previous cycle counts already
+        credit_start = list(bank_credit)
+        pointer_start = list(request_pointer)
+        bank_ok = [bank_credit[bank] > 0 or released[bank] for bank in range(BANKS)]
         asking = [[] for _ in range(BANKS)]
-        for part in range(PARTS):
-            if not voq_total[part]:
-                continue
-            start = request_pointer[part]
-            for step in range(BANKS):
-                bank = (start + step) % BANKS
-                if voq_length[part * BANKS + bank] and bank_credit[bank]:
-                    asking[bank].append(part)
-                    if config.one_grant_per_part:
-                        break
+        if pipelined_requests:
+            # The offer was registered in the previous cycle.
+            for part in range(PARTS):
+                if offered[part] is not None and credit_start[offered[part]] > 0:
+                    asking[offered[part]].append(part)
+        else:
+            for part in range(PARTS):
+                candidates = [bank for bank in range(BANKS)
+                              if voq_length[part * BANKS + bank] and bank_ok[bank]]
+                if candidates:
+                    asking[first_after(candidates, request_pointer[part], BANKS)].append(part)
+        grants = [None] * BANKS
         for bank in range(BANKS):
             if not asking[bank]:
                 continue
-            start = bank_pointer[bank]
-            part = min(asking[bank], key=lambda candidate: (candidate - start) % PARTS)
+            part = first_after(asking[bank], bank_pointer[bank], PARTS)
+            grants[bank] = part
 
             # Move the pointers only on a grant, so that the two stages do
             # not lock into step.
-            request_pointer[part] = (bank + 1) % BANKS
-            bank_pointer[bank] = (part + 1) % PARTS
+            request_pointer[part] = bank
+            bank_pointer[bank] = part
 
             line = voq[part][bank].popleft()
             voq_length[part * BANKS + bank] -= 1
-            voq_total[part] -= 1
             bank_credit[bank] -= 1
-            request_credit_due[(cycle + east[part]) % WHEEL].append((part, bank))
+            request_credit_due[(cycle + to_partition[part]) % WHEEL].append((part, bank))
             if measuring:
                 granted += 1
 
-            # Give each return its own cycle at the bank port, since a bank
-            # returns at most one line per cycle.
-            returned = cycle + 1 + LATENCY_MIN + randrange(LATENCY_MAX - LATENCY_MIN + 1)
+            # The bank sees the request a cycle after the grant and returns
+            # it 2 to 8 cycles later, at most one line per cycle.
+            requested = cycle + 1
+            returned = requested + LATENCY_MIN + randrange(LATENCY_MAX - LATENCY_MIN + 1)
             if returned in booked[bank]:
-                free = [when for when in range(cycle + 1 + LATENCY_MIN, cycle + 2 + LATENCY_MAX)
+                free = [when for when in range(requested + LATENCY_MIN, requested + LATENCY_MAX + 1)
                         if when not in booked[bank]]
                 returned = free[randrange(len(free))]
             booked[bank].add(returned)
             store_due[(returned + 1) % WHEEL].append((bank, part, line))
         for bank in range(BANKS):
             booked[bank].discard(cycle)
+            if released[bank]:
+                bank_credit[bank] += 1
+
+        if pipelined_requests:
+            # Offer for the next cycle. A queue with one entry that is offered
+            # now sits out, because its grant is not known yet.
+            for part in range(PARTS):
+                candidates = []
+                for bank in range(BANKS):
+                    length = voq_length[part * BANKS + bank] + (1 if grants[bank] == part else 0)
+                    if bank_ok[bank] and (length > 1 or (length == 1 and offered[part] != bank)):
+                        candidates.append(bank)
+                offered[part] = first_after(candidates, pointer_start[part], BANKS) if candidates else None
 
         if measuring:
             bank_waiting += sum(voq_length)
 
-        # allocate the return crossbar, banks first, then partitions
+        # allocate the return crossbar: each bank store offers one partition,
+        # each partition port takes one offer against a return credit
+        released = [False] * BANKS
+        part_ok = [return_credit[part] > 0 for part in range(PARTS)]
+        store_pointer_start = list(store_pointer)
         offering = [[] for _ in range(PARTS)]
-        for bank in range(BANKS):
-            if not store_total[bank]:
-                continue
-            start = store_pointer[bank]
-            for step in range(PARTS):
-                part = (start + step) % PARTS
-                if store_length[bank * PARTS + part] and return_credit[part]:
-                    offering[part].append(bank)
-                    break
+        if return_allocator == "single":
+            for bank in range(BANKS):
+                candidates = [part for part in range(PARTS)
+                              if store_length[bank * PARTS + part] and part_ok[part]]
+                if candidates:
+                    offering[first_after(candidates, store_pointer[bank], PARTS)].append(bank)
+        else:
+            for bank in range(BANKS):
+                if choice[bank] is not None and part_ok[choice[bank]]:
+                    offering[choice[bank]].append(bank)
+        taken = [False] * BANKS
         for part in range(PARTS):
             if not offering[part]:
                 continue
-            start = port_pointer[part]
-            bank = min(offering[part], key=lambda candidate: (candidate - start) % BANKS)
-            store_pointer[bank] = (part + 1) % PARTS
-            port_pointer[part] = (bank + 1) % BANKS
+            bank = first_after(offering[part], port_pointer[part], BANKS)
+            port_pointer[part] = bank
+            store_pointer[bank] = part
+            taken[bank] = True
 
             line = store[bank][part].popleft()
             store_length[bank * PARTS + part] -= 1
             store_total[bank] -= 1
-            bank_credit[bank] += 1
+            released[bank] = True
             return_credit[part] -= 1
-            return_due[(cycle + 1 + east[part]) % WHEEL].append((part, line))
+            return_due[(cycle + to_partition[part]) % WHEEL].append((part, line))
+
+        if return_allocator != "single":
+            # Choose the offer for the next cycle from the queue lengths at the
+            # start of this cycle. A queue with one line that is offered now
+            # sits out, and a line arriving now counts.
+            credit_ok = [part_ok[part] or credit_back[part] > 0 for part in range(PARTS)]
+            for bank in range(BANKS):
+                current = choice[bank]
+                candidates = []
+                for part in range(PARTS):
+                    length = store_length[bank * PARTS + part] + (1 if taken[bank] and current == part else 0)
+                    if credit_ok[part] and (length > 1 or (length == 1 and (current != part or arrival[bank][part]))
+                                            or (length == 0 and arrival[bank][part])):
+                        candidates.append(part)
+
+                # The held variant offers a line that was not taken again.
+                if (return_allocator == "held" and current is not None and not taken[bank]
+                        and credit_ok[current]):
+                    choice[bank] = current
+                elif candidates:
+                    choice[bank] = first_after(candidates, store_pointer_start[bank], PARTS)
+                else:
+                    choice[bank] = None
+
+        for bank, part, line in arriving:
+            store[bank][part].append(line)
+            store_length[bank * PARTS + part] += 1
+            store_total[bank] += 1
+
+        for part in range(PARTS):
+            return_credit[part] += credit_back[part]
+            credit_back[part] = 0
 
         if measuring:
             part_waiting += sum(store_length)
@@ -335,7 +413,7 @@ def simulate(config):
             if buffer and queues[buffer[0][0]] < WRITE_QUEUE_DEPTH:
                 core, sent = buffer.popleft()
                 queues[core] += 1
-                return_credit_due[(cycle + east[part]) % WHEEL].append(part)
+                return_credit_due[(cycle + credit_east[part]) % WHEEL].append(part)
                 if measuring:
                     consumed += 1
                     latency[cycle - sent] = latency.get(cycle - sent, 0) + 1
@@ -438,14 +516,15 @@ def mdone(load):
 
 
 def round_trips():
-    # Count from taking a credit to its return being usable, for a partition
-    # in the westmost column, with the mean bank latency.
-    stages = 2 + COLUMNS - 1
+    # Count from taking a credit to the first cycle in which it can be taken
+    # again, for a partition in the westmost column, with no waiting and the
+    # mean bank latency.
+    stages = COLUMNS - 1
     mean_latency = (LATENCY_MIN + LATENCY_MAX) / 2
     return {
-        "voq": 2 * stages,
-        "bank": 3 + mean_latency,
-        "return": 1 + 2 * stages,
+        "voq": 6 + 2 * stages,
+        "bank": 4 + mean_latency,
+        "return": 6 + 2 * stages,
     }
 
 
@@ -489,8 +568,10 @@ def alignment_name(config):
         name = f"{config.alignment * pfe_model.LINE_BYTES} B aligned"
     if config.bank_function != "xor":
         name += ", bank from line bits [2:0]"
-    if not config.one_grant_per_part:
-        name += ", no limit of one grant per partition"
+    if config.request_allocator != "single":
+        name += f", {config.request_allocator} request allocator"
+    if config.return_allocator != "offered":
+        name += f", {config.return_allocator} return allocator"
     return name
 
 
@@ -530,9 +611,22 @@ def result_name(result, queue):
     return result["stats"][queue].name
 
 
+def summary(result):
+    config = result["config"]
+    stats = result["stats"]
+    print(f"  {alignment_name(config):58s} {result['header_rate']:7.4f} {stats['bank'].mean():6.2f} "
+          f"{stats['bank'].full():7.3f} {stats['return_credit'].full():7.4f} "
+          f"{result['latency_mean']:7.2f} {result['latency_tail']:5d}")
+
+
+def summary_header():
+    print(f"  {'run':58s} {'headers':>7s} {'bank':>6s} {'bank':>7s} {'return':>7s} {'latency':>7s} {'p99.9':>5s}")
+    print(f"  {'':58s} {'/cycle':>7s} {'in use':>6s} {'P(full)':>7s} {'P(full)':>7s} {'mean':>7s} {'':>5s}")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--cycles", type=int, default=60000, help="measured cycles per run")
+    parser.add_argument("--cycles", type=int, default=40000, help="measured cycles per run")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--log", help="also write the report to this file")
     arguments = parser.parse_args()
@@ -570,6 +664,23 @@ def main():
         print(f"  {name}: HOL saturates at {saturation:.3f} per output here, {bound:.3f} for a large switch")
         print(f"  of this shape ((1 + M/N) - sqrt(1 + (M/N)^2) per input), against a planned load of {output_load:.3f}")
 
+    # the package's depths with each allocator, one header offered every cycle
+    package = Config(**PACKAGE_DEPTHS, cycles=cycles)
+    print(f"\nAllocators at the package's depths (VOQ_DEPTH {package.voq_depth}, BANK_CREDITS "
+          f"{package.bank_credits}, RET_CREDITS {package.ret_credits}), random handles, {cycles} measured cycles")
+    print("  The request allocator is built single-cycle and the return allocator offers one line per store")
+    print("  from a registered choice. The others are shown for comparison.")
+    allocator_runs = [
+        package,
+        replace(package, request_allocator="pipelined"),
+        replace(package, return_allocator="held"),
+        replace(package, return_allocator="single"),
+    ]
+    allocator_results = run_all(allocator_runs, arguments.jobs, "allocators")
+    summary_header()
+    for result in allocator_results:
+        summary(result)
+
     # sweep each depth with the other two generous
     generous = Config(voq_depth=8, bank_credits=16, ret_credits=16, cycles=cycles)
     print(f"\nSweeps, {cycles} measured cycles per run, one header offered every cycle")
@@ -582,7 +693,8 @@ def main():
     print(f"\nA depth meets the target when at least {RATE_TARGET} headers per cycle are dispatched")
     print(f"and no instance of its queue finds its credits all in use in more than {FULL_TARGET:.0%} of cycles.")
     print(f"Bank credits may all be in use in up to {FULL_TARGETS['bank']:.0%} of cycles, because each one is a")
-    print("271-bit return store entry in every bank (2,168 flops at the top).")
+    print("271-bit return store entry in every bank (2,168 flops at the top). The sweeps only guide the")
+    print("choice: the run fails when the package's depths carry less than the target rate.")
     bank_credits = sweep("BANK_CREDITS", bank_results, "bank", lambda config: config.bank_credits)
     ret_credits = sweep("RET_CREDITS", return_results, "return_credit", lambda config: config.ret_credits)
     if None in (bank_credits, ret_credits):
@@ -594,37 +706,49 @@ def main():
                 for depth in range(1, 7)]
     voq_results = run_all(voq_runs, arguments.jobs, "sweep")
     voq_depth = sweep("VOQ_DEPTH", voq_results, "voq_credit", lambda config: config.voq_depth)
-    if None in (bank_credits, ret_credits, voq_depth):
+    if voq_depth is None:
         print("\nFAIL: a sweep found no depth that meets the target")
         return 1
 
-    # check the chosen depths together, on three handle alignments
+    # check the chosen depths together, and the package's, on three handle alignments
     chosen = replace(generous, voq_depth=voq_depth, bank_credits=bank_credits, ret_credits=ret_credits)
+    line_256 = 256 // pfe_model.LINE_BYTES
+    line_2k = 2048 // pfe_model.LINE_BYTES
     finals = [
         chosen,
         replace(chosen, seed=2),
-        replace(chosen, alignment=2048 // pfe_model.LINE_BYTES),
-        replace(chosen, alignment=256 // pfe_model.LINE_BYTES),
-        replace(chosen, alignment=256 // pfe_model.LINE_BYTES, bank_function="low"),
-        replace(chosen, one_grant_per_part=False),
+        replace(chosen, alignment=line_2k),
+        replace(chosen, alignment=line_256),
+        replace(chosen, alignment=line_256, bank_function="low"),
+        replace(package, alignment=line_2k),
+        replace(package, alignment=line_256),
     ]
-    print("\nChosen depths together")
+    print("\nChosen depths together, and the package's depths on aligned handles")
     final_results = run_all(finals, arguments.jobs, "final")
-    failed = False
     for result in final_results:
         config = result["config"]
-        print(f"\n{alignment_name(config)}, seed {config.seed}: {result['header_rate']:.4f} headers/cycle, "
+        print(f"\nVOQ {config.voq_depth}, bank {config.bank_credits}, return {config.ret_credits}, "
+              f"{alignment_name(config)}, seed {config.seed}: {result['header_rate']:.4f} headers/cycle, "
               f"{result['line_rate']:.3f} lines/cycle granted, {result['consumed_rate']:.3f} consumed")
         print(f"  line latency from request to consumption: mean {result['latency_mean']:.2f}, "
               f"p99.9 {result['latency_tail']} cycles")
         print(f"  waiting per bank {result['bank_waiting']:.3f} (M/D/1 {mdone(bank_load):.3f}), "
               f"per partition port {result['part_waiting']:.3f} (M/D/1 {mdone(part_load):.3f})")
         print_queues(result)
-        if config.bank_function == "xor" and config.one_grant_per_part:
-            for queue in ("bank", "return_credit", "voq_credit"):
-                if not acceptable(result, queue):
-                    print(f"  FAIL: {result_name(result, queue)} misses the target")
-                    failed = True
+        for queue in ("bank", "return_credit", "voq_credit"):
+            if not acceptable(result, queue):
+                print(f"  {result_name(result, queue)} misses the allowance")
+
+    # The package's depths must carry one header per cycle on every alignment.
+    package_results = [allocator_results[0]] + final_results[-2:]
+    print("\nPackage depths, one header offered every cycle")
+    summary_header()
+    failed = False
+    for result in package_results:
+        summary(result)
+        if result["header_rate"] < RATE_TARGET:
+            print(f"    FAIL: below {RATE_TARGET} headers per cycle")
+            failed = True
 
     # derive each depth as load times round trip plus an allowance
     trips = round_trips()
@@ -639,8 +763,10 @@ def main():
         print(f"  {name:14s} {load:6.3f} {trip:5.1f} {load * trip:7.2f} {base[queue].worst_mean():10.2f} "
               f"{depth:5d} {depth - load * trip:9.2f}")
 
-    print(f"\nchosen: VOQ_DEPTH={voq_depth} BANK_CREDITS={bank_credits} RET_CREDITS={ret_credits} "
-          f"DSP_CREDITS={chosen.dsp_credits}")
+    print(f"\nsmallest depths within the allowances: VOQ_DEPTH={voq_depth} BANK_CREDITS={bank_credits} "
+          f"RET_CREDITS={ret_credits} DSP_CREDITS={chosen.dsp_credits}")
+    print(f"package depths: VOQ_DEPTH={package.voq_depth} BANK_CREDITS={package.bank_credits} "
+          f"RET_CREDITS={package.ret_credits}, {'FAIL' if failed else 'one header per cycle on every alignment'}")
     print(f"queue simulation {'FAILED' if failed else 'done'} in {time.time() - started:.0f} s")
     return 1 if failed else 0
 

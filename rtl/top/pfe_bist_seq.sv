@@ -10,6 +10,7 @@ module pfe_bist_seq
   input  logic                        refused_clear,
   input  logic                        dispatch_enable,
   input  logic                        engine_idle,
+  input  logic                        test_mode,
 
   input  logic                        tap_start_request,
   output logic                        tap_start_acknowledge,
@@ -68,8 +69,9 @@ module pfe_bist_seq
 
   assign tap_start = settle[SETTLE_CYCLES-1] && tap_start_sync && !tap_start_seen;
 
-  // Apply the start rule to both sources at once
-  assign start = ahb_start || tap_start;
+  // Apply the start rule to both sources at once. Test mode drops a start
+  // without marking it refused.
+  assign start = (ahb_start || tap_start) && !test_mode;
   assign accept = start && engine_idle && !dispatch_enable && !bist_running;
 
   // Each partition's done must fall after the start before its rise counts
@@ -84,8 +86,6 @@ module pfe_bist_seq
       status_done <= 1'b0;
       status_refused <= 1'b0;
       status_pass <= 1'b0;
-      fail_flags <= '0;
-      fail_addrs <= '0;
     end else begin
       bist_start <= accept;
 
@@ -94,14 +94,10 @@ module pfe_bist_seq
         dropped <= '0;
         status_done <= 1'b0;
         status_pass <= 1'b0;
-        fail_flags <= '0;
-        fail_addrs <= '0;
       end else if (run_end) begin
         bist_running <= 1'b0;
         status_done <= 1'b1;
         status_pass <= !(|bist_fail);
-        fail_flags <= bist_fail;
-        fail_addrs <= bist_fail_addr;
       end else if (bist_running) begin
         dropped <= dropped | ~bist_done;
       end
@@ -113,6 +109,13 @@ module pfe_bist_seq
       end
     end
   end
+
+  // Take the results straight from the spine registers. Each partition holds
+  // its flags and addresses until its next start and clears them in reset,
+  // so a copy here would add nothing. During a run they show the failures
+  // found so far.
+  assign fail_flags = bist_fail;
+  assign fail_addrs = bist_fail_addr;
 
   // Answer the TAP's status requests
   pfe_sync u_tap_status_sync (

@@ -43,13 +43,12 @@ module pfe_cfg_regs
 
   input  logic                    engine_idle,
   input  logic                    quiet,
+  input  logic                    test_mode,
   input  logic                    hdr_accepted
 );
 
   localparam logic [31:0] BLOCK_ID = 32'h5046_4501;
   localparam int THREAD_WORDS = CORES * 8 / 32;
-  localparam logic [7:0] CORE_THREADS = 8'((1 << THREADS) - 1);
-  localparam logic [CORES*8-1:0] THREAD_RESET = {CORES{CORE_THREADS}};
 
   // word index within the first 256 bytes
   localparam logic [5:0] WORD_ID = 6'h00;
@@ -80,6 +79,7 @@ module pfe_cfg_regs
   logic                     abandoned;
   logic [11:2]              access_addr;
   logic                     access_write;
+  logic                     access_ignored;
   logic [31:0]              access_wdata;
   logic [PART_W-1:0]        template_select;
   logic [31:0]              dispatch_count;
@@ -110,7 +110,7 @@ module pfe_cfg_regs
   assign group = access_addr[9:8];
   assign word = access_addr[7:2];
   assign template_absent = !access_write && int'(template_select) >= PARTS;
-  assign local_write = state == ACCESS && access_local && access_write;
+  assign local_write = state == ACCESS && access_local && access_write && !access_ignored;
 
   // Read the local registers
   always_comb begin
@@ -146,7 +146,7 @@ module pfe_cfg_regs
 
   // An access ends with an answer only if hclk still holds its request
   assign finish = (state == ACCESS && (access_local || (access_rule && access_write)
-                                       || (access_template && template_absent)))
+                                       || (access_template && (template_absent || access_ignored))))
                   || (state == RULE_WAIT && rule_rvalid)
                   || (state == TMPL_WAIT && tmpl_done);
   assign answer = request_sync && !abandoned;
@@ -161,6 +161,7 @@ module pfe_cfg_regs
       abandoned <= 1'b0;
       access_addr <= '0;
       access_write <= 1'b0;
+      access_ignored <= 1'b0;
       access_wdata <= '0;
     end else begin
       settle <= {settle[SETTLE_CYCLES-2:0], 1'b1};
@@ -179,6 +180,7 @@ module pfe_cfg_regs
           if (request_sync) begin
             access_addr <= request_addr;
             access_write <= request_write;
+            access_ignored <= request_write && test_mode;
             access_wdata <= request_wdata;
             abandoned <= 1'b0;
             state <= ACCESS;
@@ -188,7 +190,7 @@ module pfe_cfg_regs
         ACCESS: begin
           if (access_rule && !access_write) begin
             state <= RULE_WAIT;
-          end else if (access_template && !template_absent) begin
+          end else if (access_template && !template_absent && !access_ignored) begin
             state <= TMPL_WAIT;
           end
         end
@@ -240,9 +242,9 @@ module pfe_cfg_regs
       rule_read <= 1'b0;
       tmpl_valid <= 1'b0;
     end else begin
-      rule_write <= state == ACCESS && access_rule && access_write;
+      rule_write <= state == ACCESS && access_rule && access_write && !access_ignored;
       rule_read <= state == ACCESS && access_rule && !access_write;
-      tmpl_valid <= state == ACCESS && access_template && !template_absent;
+      tmpl_valid <= state == ACCESS && access_template && !template_absent && !access_ignored;
     end
   end
 
@@ -258,7 +260,6 @@ module pfe_cfg_regs
     if (!rst_n) begin
       dispatch_enable <= 1'b1;
       template_select <= '0;
-      thread_enable <= THREAD_RESET;
       bist_request <= 1'b0;
       refused_clear <= 1'b0;
     end else begin
@@ -273,11 +274,25 @@ module pfe_cfg_regs
         template_select <= access_wdata[PART_W-1:0];
       end
 
-      for (int index = 0; index < THREAD_WORDS; index++) begin
-        if (local_write && group == 2'd2 && int'(word) == index) begin
-          thread_enable[32*index +: 32] <= access_wdata & THREAD_RESET[32*index +: 32];
+    end
+  end
+
+  // Thread enables, with a register only for threads below THREADS
+  for (genvar index = 0; index < CORES * 8; index++) begin : g_thread
+    if (index % 8 < THREADS) begin : g_present
+      logic stored;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          stored <= 1'b1;
+        end else if (local_write && group == 2'd2 && int'(word) == index / 32) begin
+          stored <= access_wdata[index % 32];
         end
       end
+
+      assign thread_enable[index] = stored;
+    end else begin : g_absent
+      assign thread_enable[index] = 1'b0;
     end
   end
 

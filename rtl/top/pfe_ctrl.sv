@@ -81,6 +81,16 @@ module pfe_ctrl
   logic                   tap_status_acknowledge;
   logic [STATUS_BITS-1:0] tap_status;
 
+  // Test mode into clk
+  logic                   test_mode_sync;
+
+  pfe_sync u_test_mode_sync (
+    .clk      (clk),
+    .rst_n    (rst_sync_n),
+    .async_in (test_mode),
+    .sync_out (test_mode_sync)
+  );
+
   // AHB reset
   pfe_reset_sync u_hreset_sync (
     .clk         (hclk),
@@ -147,6 +157,7 @@ module pfe_ctrl
     .bist_fail_addrs     (fail_addrs),
     .engine_idle         (engine_idle),
     .quiet               (quiet),
+    .test_mode           (test_mode_sync),
     .hdr_accepted        (hdr_accepted)
   );
 
@@ -158,6 +169,7 @@ module pfe_ctrl
     .refused_clear          (refused_clear),
     .dispatch_enable        (dispatch_enable),
     .engine_idle            (engine_idle),
+    .test_mode              (test_mode_sync),
     .tap_start_request      (tap_start_request),
     .tap_start_acknowledge  (tap_start_acknowledge),
     .tap_status_request     (tap_status_request),

@@ -29,16 +29,13 @@ module pfe_req_xbar
   logic [BANKS-1:0]    push [PARTS];
   logic [ENTRY_W-1:0]  head [PARTS][BANKS];
   logic [BANKS-1:0]    not_empty [PARTS];
-  logic [BANKS-1:0]    several [PARTS];
 
   logic [BANKS-1:0][CREDIT_W-1:0] bank_credit;
   logic [BANKS-1:0]    bank_ok;
-  logic [BANKS-1:0]    bank_ok_early;
 
   logic [BANKS-1:0]    input_request [PARTS];
   logic [BANKS-1:0]    input_choice [PARTS];
-  logic [BANKS-1:0]    chosen [PARTS];
-  logic [BANKS-1:0]    input_last [PARTS];
+  logic [BANKS-1:0]    input_after [PARTS];
 
   logic [PARTS-1:0]    bank_request [BANKS];
   logic [PARTS-1:0]    bank_grant [BANKS];
@@ -73,66 +70,73 @@ module pfe_req_xbar
         .push_data ({in_addr[part*ADDR_W +: ADDR_W], in_tag[part*TAG_W +: TAG_W]}),
         .pop       (granted[part][bank]),
         .head      (head[part][bank]),
-        .not_empty (not_empty[part][bank]),
-        .several   (several[part][bank])
+        .not_empty (not_empty[part][bank])
       );
     end
   end
 
-  // Return credits per bank, one for each return-store entry
+  // Bank credits, one for each return-store entry. bank_open registers that
+  // a bank has a credit outside the quiet window, so that the one-cycle
+  // allocation starts from a flop.
+  logic [BANKS-1:0][CREDIT_W-1:0] credit_next;
+  logic [BANKS-1:0]               bank_open;
+  logic [BANKS-1:0]               open_next;
+
+  // Select the next count and open_next by the grant, which arrives late in
+  // the cycle, from values that are ready early.
+  always_comb begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic some;
+      logic several;
+      some = bank_credit[bank] != '0;
+      several = bank_credit[bank] > CREDIT_W'(1);
+      if (bank_grant[bank] != '0) begin
+        credit_next[bank] = bank_release[bank] ? bank_credit[bank] : bank_credit[bank] - CREDIT_W'(1);
+        open_next[bank] = several || (some && bank_release[bank]);
+      end else begin
+        credit_next[bank] = bank_release[bank] ? bank_credit[bank] + CREDIT_W'(1) : bank_credit[bank];
+        open_next[bank] = some || bank_release[bank];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         bank_credit[bank] <= CREDIT_W'(BANK_CREDITS);
       end
+      bank_open <= '0;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (bank_grant[bank] != '0 && !bank_release[bank]) begin
-          bank_credit[bank] <= bank_credit[bank] - CREDIT_W'(1);
-        end else if (bank_grant[bank] == '0 && bank_release[bank]) begin
-          bank_credit[bank] <= bank_credit[bank] + CREDIT_W'(1);
-        end
+        bank_credit[bank] <= credit_next[bank];
+        bank_open[bank] <= open_next[bank] && !quiet;
       end
     end
   end
 
-  always_comb begin
-    for (int bank = 0; bank < BANKS; bank++) begin
-      bank_ok[bank] = bank_credit[bank] != '0;
-      bank_ok_early[bank] = bank_ok[bank] || bank_release[bank];
-    end
-  end
+  // Count a credit released in this cycle already. No line reaches a store in
+  // the quiet window, so no credit is released there.
+  assign bank_ok = bank_open | bank_release;
 
-  // Offer one bank per partition for the next cycle
-  // A queue with one entry that is already offered sits out one round,
-  // because its grant is decided only in this cycle. A credit released now
-  // counts here already, which takes a cycle off the bank credit loop. The
-  // quiet window starts with a reset that clears every offer, so holding back
-  // offers here is enough to keep grants out of it.
+  // Pick one bank per partition. The pointer is kept as the mask of the banks
+  // after the last grant, which takes its decode out of the cycle.
   for (genvar part = 0; part < PARTS; part++) begin : g_input
-    always_comb begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        input_request[part][bank] = bank_ok_early[bank] && !quiet
-                                 && (several[part][bank] || (not_empty[part][bank] && !chosen[part][bank]));
-      end
-    end
+    assign input_request[part] = not_empty[part] & bank_ok;
 
-    pfe_rr_arbiter #(
+    pfe_rr_mask_arbiter #(
       .WIDTH (BANKS)
     ) u_input (
       .request    (input_request[part]),
-      .last_grant (input_last[part]),
+      .after_last (input_after[part]),
       .grant      (input_choice[part])
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        chosen[part] <= '0;
-        input_last[part] <= '0;
-      end else begin
-        chosen[part] <= input_choice[part];
-        if (granted[part] != '0) begin
-          input_last[part] <= granted[part];
+        input_after[part] <= '0;
+      end else if (granted[part] != '0) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
+          input_after[part][bank] <= |(granted[part] & ((BANKS'(1) << bank) - BANKS'(1)));
         end
       end
     end
@@ -142,7 +146,7 @@ module pfe_req_xbar
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_output
     always_comb begin
       for (int part = 0; part < PARTS; part++) begin
-        bank_request[bank][part] = chosen[part][bank] && bank_ok[bank];
+        bank_request[bank][part] = input_choice[part][bank];
       end
     end
 
@@ -212,7 +216,7 @@ module pfe_req_xbar
   always_comb begin
     empty = 1'b1;
     for (int part = 0; part < PARTS; part++) begin
-      empty = empty && not_empty[part] == '0 && chosen[part] == '0;
+      empty = empty && not_empty[part] == '0;
     end
     for (int bank = 0; bank < BANKS; bank++) begin
       empty = empty && bank_credit[bank] == CREDIT_W'(BANK_CREDITS);
@@ -221,13 +225,18 @@ module pfe_req_xbar
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) !(quiet && bank_req_valid != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(quiet && bank_release != '0));
 
   // Bank credits stay between zero and their depth
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
+      open_next[bank] == (credit_next[bank] != '0));
+    assert property (@(posedge clk) disable iff (!rst_n)
       bank_credit[bank] <= CREDIT_W'(BANK_CREDITS));
     assert property (@(posedge clk) disable iff (!rst_n)
       !(bank_release[bank] && bank_credit[bank] == CREDIT_W'(BANK_CREDITS)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      !(bank_grant[bank] != '0 && !bank_ok[bank]));
   end
 
 endmodule

@@ -14,7 +14,7 @@ module pfe_ret_store
 
   input  logic [PARTS-1:0]  credit_ok,
   output logic [PARTS-1:0]  choice,
-  input  logic              grant,
+  input  logic [PARTS-1:0]  granted,
   output logic [TAG_W-1:0]  head_tag,
   output logic [LINE_W-1:0] head_data,
 
@@ -67,8 +67,10 @@ module pfe_ret_store
     end
   end
 
-  assign dequeue = grant ? choice : '0;
-  assign dequeue_entry = grant ? selected : '0;
+  // The port that took the line names its queue, which saves decoding the
+  // grant against the choice late in the cycle
+  assign dequeue = granted;
+  assign dequeue_entry = granted != '0 ? selected : '0;
 
   always_comb begin
     dequeue_next = '0;
@@ -189,7 +191,7 @@ module pfe_ret_store
       last_choice <= '0;
     end else begin
       choice <= choice_next;
-      if (grant) begin
+      if (granted != '0) begin
         last_choice <= choice;
       end
     end
@@ -200,6 +202,6 @@ module pfe_ret_store
   // Credits keep a free entry for every line in flight
   assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && occupied == '1));
   assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_dest >= PART_W'(PARTS)));
-  assert property (@(posedge clk) disable iff (!rst_n) !(grant && choice == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (granted & ~choice) == '0);
 
 endmodule

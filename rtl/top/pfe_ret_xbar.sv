@@ -34,6 +34,7 @@ module pfe_ret_xbar
 
   logic [PARTS-1:0]    choice [BANKS];
   logic [BANKS-1:0]    bank_grant;
+  logic [PARTS-1:0]    store_grant [BANKS];
   logic [TAG_W-1:0]    head_tag [BANKS];
   logic [LINE_W-1:0]   head_data [BANKS];
   logic [BANKS-1:0]    store_empty;
@@ -96,7 +97,7 @@ module pfe_ret_xbar
       .in_data   (pin_data[bank*LINE_W +: LINE_W]),
       .credit_ok (part_ok_early),
       .choice    (choice[bank]),
-      .grant     (bank_grant[bank]),
+      .granted   (store_grant[bank]),
       .head_tag  (head_tag[bank]),
       .head_data (head_data[bank]),
       .empty     (store_empty[bank])
@@ -130,10 +131,10 @@ module pfe_ret_xbar
 
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_grant[bank] = 1'b0;
       for (int part = 0; part < PARTS; part++) begin
-        bank_grant[bank] = bank_grant[bank] || part_grant[part][bank];
+        store_grant[bank][part] = part_grant[part][bank];
       end
+      bank_grant[bank] = store_grant[bank] != '0;
     end
   end
 

@@ -109,9 +109,24 @@ module pfe_spine_port
     cfg_wdata <= bus_cfg_wdata;
   end
 
-  // Outbound
+  // Hold the registers that take partition outputs in reset a little longer
+  // A partition clears its outputs up to three registers after its own
+  // reset, which follows this one. A reset of only a few cycles would let
+  // credits and releases from before it through.
+  localparam int INBOUND_HOLD = 3;
+
+  logic [INBOUND_HOLD-1:0] reset_history;
+  logic                    inbound_rst_n;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[INBOUND_HOLD-2:0], rst_n};
+  end
+
+  assign inbound_rst_n = rst_n && &reset_history;
+
+  // Partition outputs, westward and eastward
+  always_ff @(posedge clk) begin
+    if (!inbound_rst_n) begin
       west_dsp_credit <= 1'b0;
       west_rel_valid <= 1'b0;
       west_cfg_rvalid <= 1'b0;

@@ -151,11 +151,22 @@ module pfe_thread_picker
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        busy[part] <= '0;
-      end else begin
-        busy[part] <= (busy[part] | (taken[part] ? candidate_bits : '0)) & ~release_mask[part] & present;
+    // Busy registers exist for threads below THREADS only
+    for (genvar index = 0; index < PART_THREADS; index++) begin : g_busy
+      if (index % 8 < THREADS) begin : g_present
+        logic stored;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            stored <= 1'b0;
+          end else begin
+            stored <= (stored || (taken[part] && candidate_bits[index])) && !release_mask[part][index];
+          end
+        end
+
+        assign busy[part][index] = stored;
+      end else begin : g_absent
+        assign busy[part][index] = 1'b0;
       end
     end
 

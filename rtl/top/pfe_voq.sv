@@ -13,8 +13,7 @@ module pfe_voq #(
   input  logic              pop,
 
   output logic [DATA_W-1:0] head,
-  output logic              not_empty,
-  output logic              several
+  output logic              not_empty
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -26,13 +25,16 @@ module pfe_voq #(
   logic [DATA_W-1:0]  entry [DEPTH];
   logic               full;
 
-  // Pointers and occupancy
+  // Pointers and occupancy. not_empty is a register of its own, because the
+  // allocator's one-cycle decision starts from it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
+      not_empty <= 1'b0;
     end else begin
+      not_empty <= push || count > COUNT_W'(pop);
       if (push) begin
         write_ptr <= write_ptr + PTR_W'(1);
       end
@@ -68,8 +70,6 @@ module pfe_voq #(
   end
 
   assign head = entry[read_ptr];
-  assign not_empty = count != '0;
-  assign several = count > COUNT_W'(1);
   assign full = count == COUNT_W'(DEPTH);
 
   // The credit loop never lets a queue overflow or underflow

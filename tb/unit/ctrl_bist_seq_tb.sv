@@ -14,6 +14,7 @@ module ctrl_bist_seq_tb;
   logic                   refused_clear = 1'b0;
   logic                   dispatch_enable = 1'b0;
   logic                   engine_idle = 1'b1;
+  logic                   test_mode = 1'b0;
   logic                   tap_start_request = 1'b0;
   logic                   tap_start_acknowledge;
   logic                   tap_status_request = 1'b0;
@@ -230,6 +231,26 @@ module ctrl_bist_seq_tb;
     end
     expected[2] = 1'b0;
     check(tap_status == expected, "next snapshot shows refused cleared");
+
+    $display("bist_seq: starts from both sources ignored in test mode");
+    refused_clear = 1'b1;
+    cycle();
+    refused_clear = 1'b0;
+    dispatch_enable = 1'b0;
+    test_mode = 1'b1;
+    count_before = starts;
+    simultaneous_starts();
+    ahb_start = 1'b1;
+    cycle();
+    ahb_start = 1'b0;
+    cycles(4);
+    check(starts == count_before && !bist_running && !status_refused, "no start and no refusal in test mode");
+    test_mode = 1'b0;
+    ahb_start = 1'b1;
+    cycle();
+    ahb_start = 1'b0;
+    cycle();
+    check(starts == count_before + 1 && bist_running, "start taken once test mode ends");
 
     $display("bist_seq: %0d passed, %0d failed", passed, failed);
     if (failed != 0) begin

@@ -968,6 +968,66 @@ module ctrl_tb;
     ahb_expect(ADDR_BIST_STATUS, 32'h0, "BIST_STATUS reset by clk reset");
   endtask
 
+  // Test mode from the TAP blocks configuration writes and BIST starts
+  task automatic test_testmode();
+    int rule_before;
+    int template_before;
+    int starts_before;
+
+    $display("testmode: registers set before test mode, one start refused");
+    ahb_write(ADDR_CTRL, 32'h0);
+    ahb_write(ADDR_TMPL_SEL, 32'h3);
+    ahb_write(ADDR_THREAD_EN, 32'h0505_0505 & thread_reset_word());
+    engine_idle = 1'b0;
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    ahb_expect(ADDR_BIST_STATUS, 32'h4, "start refused while the engine is busy");
+    engine_idle = 1'b1;
+
+    $display("testmode: SCAN_MODE loaded");
+    tap_move(1'b0);
+    tap_load_ir(IR_SCAN_MODE);
+    check(test_mode, "test_mode high under SCAN_MODE");
+    clk_cycles(4);
+
+    $display("testmode: every write completes and changes nothing");
+    rule_before = rule_writes;
+    template_before = template_writes;
+    starts_before = bist_starts;
+    ahb_write(ADDR_CTRL, 32'h1);
+    ahb_write(ADDR_TMPL_SEL, 32'h5);
+    ahb_write(ADDR_THREAD_EN, 32'hFFFF_FFFF);
+    ahb_write(ADDR_RULE + 12'h010, 32'h1234_5678);
+    ahb_write(ADDR_TEMPLATE + 12'h044, 32'h8765_4321);
+    ahb_write(ADDR_BIST_STATUS, 32'h4);
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    clk_cycles(40);
+    check(rule_writes == rule_before, "no rule write in test mode");
+    check(template_writes == template_before, "no template write in test mode");
+    check(bist_starts == starts_before && !bist_running, "no BIST start from AHB in test mode");
+    check(!dispatch_enable, "dispatch_enable kept");
+    ahb_expect(ADDR_CTRL, 32'h0, "CTRL kept in test mode");
+    ahb_expect(ADDR_TMPL_SEL, 32'h3, "TMPL_SEL kept in test mode");
+    ahb_expect(ADDR_THREAD_EN, 32'h0505_0505 & thread_reset_word(), "THREAD_EN[0] kept in test mode");
+    ahb_expect(ADDR_BIST_STATUS, 32'h4, "start ignored, not refused, and refused not cleared");
+
+    $display("testmode: reads still answer");
+    ahb_expect(ADDR_ID, 32'h5046_4501, "ID in test mode");
+    ahb_expect(ADDR_RULE + 12'h010, 32'h0, "rule table unchanged");
+    ahb_expect(ADDR_TEMPLATE + 12'h044, part_pattern(3'd3), "template unchanged");
+
+    $display("testmode: writes and starts work again after test mode");
+    tap_load_ir(IR_IDCODE);
+    check(!test_mode, "test_mode low after IDCODE is loaded");
+    clk_cycles(4);
+    ahb_write(ADDR_TMPL_SEL, 32'h5);
+    ahb_expect(ADDR_TMPL_SEL, 32'h5, "TMPL_SEL written after test mode");
+    ahb_write(ADDR_BIST_STATUS, 32'h4);
+    ahb_expect(ADDR_BIST_STATUS, 32'h0, "refused cleared after test mode");
+    ahb_write(ADDR_BIST_CTRL, 32'h1);
+    check(bist_starts == starts_before + 1, "BIST starts after test mode");
+    wait_bist_idle();
+  endtask
+
   string test_name;
 
   initial begin
@@ -991,6 +1051,7 @@ module ctrl_tb;
       "reset": test_reset();
       "tap":   test_tap();
       "bist":  test_bist();
+      "testmode": test_testmode();
       default: check(0, $sformatf("unknown test %s", test_name));
     endcase
 

@@ -201,6 +201,7 @@ module top_picker_tb;
     rst_n = 1'b0;
     hdr_valid = 1'b0;
     dispatch_open = 1'b0;
+    thread_enable = '1;
     reset_reference();
     repeat (3) @(negedge clk);
     rst_n = 1'b1;
@@ -279,7 +280,6 @@ module top_picker_tb;
         errors++;
       end
     end
-    thread_enable = '1;
 
     $display("picker: back-to-back picks in one partition");
     trace.delete();
@@ -292,16 +292,15 @@ module top_picker_tb;
     hdr_valid = 1'b1;
     repeat (40) @(negedge clk);
     hdr_valid = 1'b0;
-    if (trace.size() < 20) begin
+    if (trace.size() < 20 && trace.size() < CORES_PER_PART * THREADS) begin
       $display("ERROR %0d picks from a single partition in 40 cycles", trace.size());
       errors++;
     end
-    thread_enable = '1;
 
     $display("picker: full rate with releases and credit returns");
     trace.delete();
     restart();
-    release_rate = 200;
+    release_rate = 25 * THREADS;
     credit_latency = 14;
     hdr_valid = 1'b1;
     repeat (4000) @(negedge clk);

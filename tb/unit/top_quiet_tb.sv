@@ -7,6 +7,15 @@ module top_quiet_tb;
 
   localparam int COLUMN_RESET_LAG = 4;
 
+  // Window bounds from the fall of rst_n. Bank requests and partition lines
+  // stop as the reset reaches the east column, three registers from the
+  // synchronizer. The partitions take the reset one register later and
+  // close their core ports a register after that.
+  localparam int BANK_STOP = 3;
+  localparam int LINE_STOP = 3;
+  localparam int CORE_STOP = 6;
+  localparam int WINDOW_MAX = 24;
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -19,6 +28,13 @@ module top_quiet_tb;
   logic [HDR_W-1:0]            hdr_data = '0;
   logic [ADDR_W-1:0]           hdr_handle = '0;
   logic [LEN_W-1:0]            hdr_length = 14'd64;
+
+  logic [CORES-1:0]            core_rd_valid = '0;
+  logic [CORES-1:0]            core_rd_ready;
+  logic [CORES*THREAD_W-1:0]   core_rd_thread = '0;
+  logic [CORES*RD_ADDR_W-1:0]  core_rd_addr = '0;
+  logic [CORES-1:0]            core_rd_rvalid;
+  logic [CORES-1:0]            core_ed_ready;
 
   logic [BANKS-1:0]            bank_req_valid;
   logic [BANKS*ADDR_W-1:0]     bank_req_addr;
@@ -45,16 +61,16 @@ module top_quiet_tb;
     .hdr_data       (hdr_data),
     .hdr_handle     (hdr_handle),
     .hdr_length     (hdr_length),
-    .core_rd_valid  ('0),
-    .core_rd_ready  (),
-    .core_rd_thread ('0),
-    .core_rd_addr   ('0),
+    .core_rd_valid  (core_rd_valid),
+    .core_rd_ready  (core_rd_ready),
+    .core_rd_thread (core_rd_thread),
+    .core_rd_addr   (core_rd_addr),
     .core_rd_tag    ('0),
-    .core_rd_rvalid (),
+    .core_rd_rvalid (core_rd_rvalid),
     .core_rd_rdata  (),
     .core_rd_rtag   (),
     .core_ed_valid  ('0),
-    .core_ed_ready  (),
+    .core_ed_ready  (core_ed_ready),
     .core_ed_thread ('0),
     .core_ed_offset ('0),
     .core_ed_delta  ('0),
@@ -97,25 +113,35 @@ module top_quiet_tb;
   always #1 hclk = !hclk;
   always #10 tck = !tck;
 
+  // Cycle n runs from rising edge n to n + 1. Monitors sample at edge n + 1
+  // the values of cycle n, and drivers change inputs in the middle of it.
   int errors = 0;
-  int reset_cycle = -1000;
-  bit last_ready = 1'b0;
-  int cycles = 0;
-  int accepted = 0;
-  int delivered = 0;
+  int cycle = 0;
+  int assert_cycle = -1000;
+  int release_cycle = -1000;
+  bit in_window = 1'b0;
+  bit flood = 1'b0;
+
+  // Header handles are serial numbers
+  int                accepted = 0;
+  int                delivered = 0;
+  bit                header_taken = 1'b0;
   logic [ADDR_W-1:0] sent [$];
 
-  // Headers carry their handle as a serial number
   always @(posedge clk) begin
-    cycles++;
-    if (rst_n && hdr_valid && hdr_ready) begin
+    header_taken = hdr_valid && hdr_ready;
+    if (header_taken) begin
       sent.push_back(hdr_handle);
       accepted++;
     end
   end
 
   // Every accepted header reaches exactly one partition, in order
+  logic [PARTS-1:0] line_in;
+
   for (genvar part = 0; part < PARTS; part++) begin : g_watch
+    assign line_in[part] = dut.g_part[part].ret_valid_in;
+
     always @(posedge clk) begin
       if (dut.g_part[part].dsp_valid_in) begin
         int position;
@@ -125,10 +151,9 @@ module top_quiet_tb;
             position = index;
           end
         end
-        // Column resets assert one cycle per column after rst_n, so a
-        // dispatch already on the spine can land before the partition's own
-        // reset clears it.
-        if (position < 0 && cycles - reset_cycle > COLUMN_RESET_LAG) begin
+        // A dispatch already on the spine when rst_n falls can land before the
+        // column registers bring the reset to its partition.
+        if (position < 0 && cycle - assert_cycle > COLUMN_RESET_LAG) begin
           $display("ERROR partition %0d got handle %h that was never accepted", part, dut.g_part[part].dsp_handle_in);
           errors++;
         end else if (position >= 0) begin
@@ -136,70 +161,207 @@ module top_quiet_tb;
           delivered++;
         end
       end
-      if (dut.g_part[part].ret_valid_in && dut.u_quiet.quiet) begin
-        $display("ERROR partition %0d got a line in the quiet window", part);
-        errors++;
+    end
+  end
+
+  // Bank model: every request comes back with its tag 2 to 8 cycles later,
+  // reset or not, at most one line per cycle and bank
+  localparam int SLOTS = 16;
+
+  bit                    slot_used [BANKS][SLOTS];
+  logic [BANK_TAG_W-1:0] slot_tag [BANKS][SLOTS];
+  int                    bank_requests = 0;
+
+  always @(posedge clk) begin
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (bank_req_valid[bank]) begin
+        int latency;
+        int slot;
+        bank_requests++;
+        latency = $urandom_range(2, BANK_LATENCY_MAX);
+        slot = -1;
+        for (int step = latency; step <= BANK_LATENCY_MAX && slot < 0; step++) begin
+          if (!slot_used[bank][(cycle + step) % SLOTS]) slot = (cycle + step) % SLOTS;
+        end
+        for (int step = 2; step < latency && slot < 0; step++) begin
+          if (!slot_used[bank][(cycle + step) % SLOTS]) slot = (cycle + step) % SLOTS;
+        end
+        if (slot < 0) begin
+          $display("ERROR cycle %0d: bank %0d model out of return slots", cycle, bank);
+          errors++;
+        end else begin
+          slot_used[bank][slot] = 1'b1;
+          slot_tag[bank][slot] = bank_req_tag[bank*BANK_TAG_W +: BANK_TAG_W];
+        end
       end
     end
   end
 
-  // Banks push returns with made-up tags whenever they like
-  bit flood = 1'b0;
-
+  // Drive returns, and in the window fill the idle cycles with made-up lines
   always @(negedge clk) begin
     bank_ret_valid = '0;
-    if (flood) begin
-      for (int bank = 0; bank < BANKS; bank++) begin
-        bank_ret_valid[bank] = $urandom_range(0, 1);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int slot;
+      slot = cycle % SLOTS;
+      if (slot_used[bank][slot]) begin
+        bank_ret_valid[bank] = 1'b1;
+        bank_ret_tag[bank*BANK_TAG_W +: BANK_TAG_W] = slot_tag[bank][slot];
+        bank_ret_data[bank*LINE_W +: LINE_W] = {8{$urandom}};
+        slot_used[bank][slot] = 1'b0;
+      end else if (flood && $urandom_range(0, 1) == 1) begin
+        bank_ret_valid[bank] = 1'b1;
         bank_ret_tag[bank*BANK_TAG_W +: BANK_TAG_W] = {PART_W'($urandom_range(0, PARTS - 1)), TAG_W'($urandom)};
         bank_ret_data[bank*LINE_W +: LINE_W] = {8{$urandom}};
       end
     end
   end
 
-  // Present headers on the falling edge. hdr_ready does not depend on
-  // hdr_valid, so its value here decides the next rising edge.
-  task automatic offer_headers(input int count);
-    int taken;
-    taken = 0;
-    while (taken < count) begin
-      @(negedge clk);
-      if (hdr_valid && rst_n && last_ready) begin
-        hdr_handle = hdr_handle + ADDR_W'(1);
-      end
-      hdr_valid = 1'b1;
-      last_ready = hdr_ready;
-      if (rst_n && hdr_ready) begin
-        taken++;
+  // Cores read all the time, a new address after each accepted read
+  bit               reading = 1'b0;
+  logic [CORES-1:0] core_read_taken = '0;
+
+  always @(posedge clk) begin
+    core_read_taken = core_rd_valid & core_rd_ready;
+  end
+
+  always @(negedge clk) begin
+    for (int core = 0; core < CORES; core++) begin
+      if (!core_rd_valid[core] || core_read_taken[core]) begin
+        core_rd_valid[core] = reading;
+        core_rd_thread[core*THREAD_W +: THREAD_W] = THREAD_W'($urandom_range(0, THREADS - 1));
+        core_rd_addr[core*RD_ADDR_W +: RD_ADDR_W] = RD_ADDR_W'($urandom);
       end
     end
-    @(negedge clk);
-    hdr_handle = hdr_handle + ADDR_W'(1);
-    hdr_valid = 1'b0;
-  endtask
+  end
 
-  // Count cycles from the rst_n release at the pin to the first hdr_ready
-  task automatic release_and_measure(input string name);
-    int waited;
-    @(negedge clk);
-    rst_n = 1'b1;
-    waited = 0;
-    while (!hdr_ready) begin
-      @(negedge clk);
-      waited++;
-      if (bank_req_valid != '0) begin
-        $display("ERROR %s: bank request %0d cycles after the reset", name, waited);
+  // Headers wait at the input all the time, a new handle after each one taken
+  bit offering = 1'b0;
+
+  always @(negedge clk) begin
+    if (header_taken) begin
+      hdr_handle = hdr_handle + ADDR_W'(1);
+    end
+    hdr_valid = offering;
+  end
+
+  // Watch the window: from the fall of rst_n until hdr_ready rises
+  int  last_request;
+  int  first_request;
+  int  last_core_accept;
+  int  first_core_accept;
+  int  core_open [CORES];
+  int  window_end;
+
+  always @(posedge clk) begin
+    int now;
+    now = cycle;
+    cycle++;
+
+    if (in_window && now >= release_cycle && hdr_ready && window_end < 0) begin
+      window_end = now;
+    end
+
+    if (bank_req_valid != '0 && now >= assert_cycle) begin
+      if (window_end < 0) begin
+        last_request = now;
+      end else if (first_request < 0) begin
+        first_request = now;
+      end
+    end
+
+    for (int core = 0; core < CORES; core++) begin
+      if (core_rd_valid[core] && core_rd_ready[core] && now >= assert_cycle) begin
+        if (now <= assert_cycle + CORE_STOP) begin
+          last_core_accept = now;
+        end else if (core_open[core] < 0) begin
+          core_open[core] = now;
+          if (now > first_core_accept) begin
+            first_core_accept = now;
+          end
+        end
+      end
+    end
+
+    if (in_window && window_end < 0) begin
+      if (hdr_ready) begin
+        $display("ERROR cycle %0d: hdr_ready high in the window", now);
         errors++;
       end
-      if (waited > 100) break;
+      if (now >= assert_cycle + BANK_STOP + 1 && bank_req_valid != '0) begin
+        $display("ERROR cycle %0d: bank request %0d cycles after rst_n fell", now, now - assert_cycle);
+        errors++;
+      end
+      if (now >= assert_cycle + LINE_STOP + 1 && line_in != '0) begin
+        $display("ERROR cycle %0d: partitions %b got a line in the window", now, line_in);
+        errors++;
+      end
     end
-    $display("quiet: %s: hdr_ready rises %0d cycles after rst_n", name, waited);
-    if (waited < QUIET_CYCLES) begin
-      $display("ERROR %s: quiet window shorter than %0d cycles", name, QUIET_CYCLES);
+
+    // Core ports stay closed for at least QUIET_CYCLES after the release
+    if (in_window && now >= assert_cycle + CORE_STOP + 1 && now < release_cycle + QUIET_CYCLES
+        && ((core_rd_valid & core_rd_ready) != '0 || core_ed_ready != '0)) begin
+      $display("ERROR cycle %0d: a core port is open in the window", now);
       errors++;
     end
-    if (waited > 100) begin
-      $display("ERROR %s: hdr_ready never rose", name);
+  end
+
+  // Assert rst_n in the middle of a cycle, hold it, release it and check the window
+  task automatic clk_reset(input string name, input int held);
+    @(negedge clk);
+    rst_n = 1'b0;
+    assert_cycle = cycle;
+    release_cycle = cycle + 1000;
+    in_window = 1'b1;
+    window_end = -1;
+    last_request = -1000;
+    first_request = -1;
+    last_core_accept = -1000;
+    first_core_accept = -1;
+    for (int core = 0; core < CORES; core++) begin
+      core_open[core] = -1;
+    end
+    flood = 1'b1;
+    #0.01;
+    if (hdr_ready) begin
+      $display("ERROR %s: hdr_ready still high as rst_n falls", name);
+      errors++;
+    end
+    sent.delete();
+    repeat (held) @(negedge clk);
+    rst_n = 1'b1;
+    release_cycle = cycle;
+    while ((window_end < 0 || cycle < release_cycle + QUIET_CYCLES) && cycle - release_cycle < 100) begin
+      @(negedge clk);
+    end
+    flood = 1'b0;
+    in_window = 1'b0;
+
+    $display("quiet: %s: hdr_ready rises %0d cycles after rst_n rises", name, window_end - release_cycle);
+    if (window_end < 0 || window_end - release_cycle < QUIET_CYCLES || window_end - release_cycle > WINDOW_MAX) begin
+      $display("ERROR %s: window of %0d cycles, not %0d to %0d", name, window_end - release_cycle, QUIET_CYCLES,
+               WINDOW_MAX);
+      errors++;
+    end
+    if (last_request >= 0) begin
+      $display("quiet: %s: last bank request %0d cycles after rst_n falls", name, last_request - assert_cycle);
+    end
+
+    // Let traffic run again and find the first request and core access
+    repeat (60) @(negedge clk);
+    $display("quiet: %s: first bank request %0d cycles after rst_n rises, every core port open after %0d",
+             name, first_request - release_cycle, first_core_accept - release_cycle);
+    if (last_core_accept >= assert_cycle) begin
+      $display("quiet: %s: last core read accepted %0d cycles after rst_n falls", name,
+               last_core_accept - assert_cycle);
+    end
+    for (int core = 0; core < CORES; core++) begin
+      if (reading && (core_open[core] < 0 || core_open[core] - release_cycle > WINDOW_MAX)) begin
+        $display("ERROR %s: core %0d accepts no read within %0d cycles of the release", name, core, WINDOW_MAX);
+        errors++;
+      end
+    end
+    if (reading && first_request < 0) begin
+      $display("ERROR %s: no bank request after the window", name);
       errors++;
     end
   endtask
@@ -209,51 +371,50 @@ module top_quiet_tb;
     hresetn = 1'b1;
     trst_n = 1'b1;
 
-    $display("quiet: power-up reset with returns flooding and headers waiting");
-    flood = 1'b1;
-    hdr_valid = 1'b1;
-    repeat (8) @(negedge clk);
-    release_and_measure("power-up");
-    flood = 1'b0;
+    $display("quiet: power-up reset with returns flooding, headers waiting and cores reading");
+    offering = 1'b1;
+    reading = 1'b1;
+    clk_reset("power-up", 8);
+    if (bank_requests == 0) begin
+      $display("ERROR reads made no bank request");
+      errors++;
+    end
 
     $display("quiet: one header per cycle");
-    hdr_valid = 1'b0;
+    offering = 1'b0;
+    repeat (40) @(negedge clk);
     accepted = 0;
-    offer_headers(20);
+    delivered = 0;
+    sent.delete();
+    offering = 1'b1;
+    repeat (20) @(negedge clk);
+    offering = 1'b0;
     repeat (40) @(negedge clk);
     if (accepted != 20 || delivered != 20) begin
-      $display("ERROR %0d headers accepted and %0d delivered of 20 offered back to back", accepted, delivered);
+      $display("ERROR %0d headers accepted and %0d delivered in 20 cycles", accepted, delivered);
       errors++;
     end
 
-    $display("quiet: clk reset in mid-traffic");
-    offer_headers(10);
-    hdr_valid = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b0;
-    reset_cycle = cycles;
-    @(posedge clk);
-    if (hdr_ready) begin
-      $display("ERROR hdr_ready high at the first edge in reset");
-      errors++;
-    end
-    sent.delete();
-    flood = 1'b1;
-    repeat (5) @(negedge clk);
-    release_and_measure("mid-traffic");
-    flood = 1'b0;
-    hdr_valid = 1'b0;
-    offer_headers(10);
-    repeat (40) @(negedge clk);
+    $display("quiet: clk reset in mid-traffic, held for 5 cycles");
+    offering = 1'b1;
+    repeat (30) @(negedge clk);
+    clk_reset("mid-traffic", 5);
+
+    $display("quiet: clk reset in mid-traffic, held for 1 cycle");
+    repeat (30) @(negedge clk);
+    clk_reset("short", 1);
+
+    offering = 1'b0;
+    repeat (60) @(negedge clk);
     if (sent.size() != 0) begin
-      $display("ERROR %0d headers accepted after the reset were not delivered", sent.size());
+      $display("ERROR %0d headers accepted after the last reset were not delivered", sent.size());
       errors++;
     end
 
     if (errors != 0) begin
       $fatal(1, "quiet: FAIL, %0d errors", errors);
     end
-    $display("quiet: PASS, %0d headers delivered", delivered);
+    $display("quiet: PASS, %0d headers delivered, %0d bank requests", delivered, bank_requests);
     $finish;
   end
 
