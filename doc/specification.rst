@@ -489,27 +489,34 @@ which costs a 271-bit return store entry in every bank).
      - Pool empty
    * - ``VOQ_DEPTH``
      - 0.083
-     - [from queue simulation]
-     - [from queue simulation]
-     - [from queue simulation]
+     - 10
+     - 4
+     - 0.60% of cycles
    * - ``BANK_CREDITS``
      - 0.5
-     - [from queue simulation]
-     - [from queue simulation]
-     - [from queue simulation]
+     - 9
+     - 8
+     - 19.6% of cycles
    * - ``RET_CREDITS``
      - 0.67
-     - [from queue simulation]
-     - [from queue simulation]
-     - [from queue simulation]
+     - 10
+     - 10
+     - 0.04% of cycles
    * - ``DSP_CREDITS``
      - 0.17
-     - [from queue simulation]
-     - [from queue simulation]
-     - [from queue simulation]
+     - 
+     - 4
+     - never
 
-Mean line latency from request to consumption is [from queue simulation]
-cycles, and [from queue simulation] cycles at the 99.9th percentile. The
+Round trips are for the west column at the mean bank latency, and the
+figures come from the simulation on random handles (``make model-queues``,
+commit d391938). Bank credits miss the 10% allowance, and the allowance alone
+would choose 9. The design keeps 8, because one header per cycle holds on
+random, 2 KB aligned and 256-byte aligned handles, and a request that finds
+its bank without a credit waits in its queue, whose credits are exhausted in
+only 0.6% of cycles. A ninth credit would cost another 2,168 flops at a top
+that is near its cell bar. Mean line latency from request to consumption is
+20.5 cycles, and 46 cycles at the 99.9th percentile. The
 testbench checks that no credit count or queue goes below empty or above
 full, and the workload run measures sustained dispatch.
 
