@@ -1,22 +1,29 @@
 # Partition unit tests and lint
 
+# The RTL file lists come from a later include, so the prerequisites that
+# name them are expanded a second time
+.SECONDEXPANSION:
+
 PART_BUILD := $(BUILD)/part
 PART_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 PART_MODELS := tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
 PART_CLUSTER_TESTS := hit_latency hit_stream forward release shifted_edit \
-  release_during_edit misses miss_burst expand_rate stress reset bist
+  release_during_edit misses miss_burst expand_rate edit_limits template_staging \
+  absent stress reset bist
 
 .PHONY: part-test part-lint
 
-$(PART_BUILD)/tracker/part_tracker_tb: $(CLUSTER_RTL_FILES) tb/unit/part_tracker_tb.sv
+$(PART_BUILD)/tracker/part_tracker_tb: $$(CLUSTER_RTL_FILES) tb/unit/part_tracker_tb.sv
 	@echo "build: part_tracker_tb"
+	@mkdir -p $(@D)
 	$(PART_VERILATOR) --Mdir $(@D) --top-module part_tracker_tb -o $(@F) \
 	  $(RTL_COMMON_FILES) rtl/cluster/pfe_cluster_pkg.sv rtl/cluster/pfe_tracker_thread.sv \
 	  rtl/cluster/pfe_tracker_bank.sv tb/unit/part_tracker_tb.sv > $(@D).log 2>&1 \
 	  || { tail -20 $(@D).log; exit 1; }
 
-$(PART_BUILD)/cluster/part_cluster_tb: $(CLUSTER_RTL_FILES) $(PART_MODELS) tb/unit/part_bank_model.sv tb/unit/part_cluster_tb.sv
+$(PART_BUILD)/cluster/part_cluster_tb: $$(CLUSTER_RTL_FILES) $(PART_MODELS) tb/unit/part_bank_model.sv tb/unit/part_cluster_tb.sv
 	@echo "build: part_cluster_tb"
+	@mkdir -p $(@D)
 	$(PART_VERILATOR) --Mdir $(@D) --top-module part_cluster_tb -o $(@F) \
 	  $(CLUSTER_RTL_FILES) $(PART_MODELS) tb/unit/part_bank_model.sv tb/unit/part_cluster_tb.sv \
 	  > $(@D).log 2>&1 || { tail -20 $(@D).log; exit 1; }

@@ -12,6 +12,7 @@ module pfe_mbist_engine
   output logic [MACROS_PER_PART-1:0][MEM_ADDR_W-1:0] bist_fail_addr,
 
   output logic                                       active,
+  output logic                                       active_next,
   output logic                                       clear,
   output logic                                       mem_ce,
   output logic                                       mem_we,
@@ -19,6 +20,13 @@ module pfe_mbist_engine
   output logic [LINE_W-1:0]                          mem_wdata,
   input  logic [MACROS_PER_PART-1:0][LINE_W-1:0]     mem_rdata
 );
+
+  // Register the reset for the engine, to split its fan-out
+  logic local_rst_n;
+
+  always_ff @(posedge clk) begin
+    local_rst_n <= rst_n;
+  end
 
   // Run six March C- elements, from up w0 to down r0
   localparam int ELEMENTS = 6;
@@ -34,7 +42,7 @@ module pfe_mbist_engine
 
   // Register the start at its pin
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       start_in <= 1'b0;
     end else begin
       start_in <= bist_start;
@@ -63,7 +71,7 @@ module pfe_mbist_engine
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       running <= 1'b0;
       element <= '0;
       address <= '0;
@@ -97,7 +105,7 @@ module pfe_mbist_engine
   logic op_expect;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       mem_ce <= 1'b0;
       mem_we <= 1'b0;
       op_read <= 1'b0;
@@ -123,7 +131,7 @@ module pfe_mbist_engine
   logic [MEM_ADDR_W-1:0] compare_addr;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       macro_read <= 1'b0;
       compare_valid <= 1'b0;
     end else begin
@@ -143,7 +151,7 @@ module pfe_mbist_engine
 
   // Keep the first failing address of each macro
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       bist_fail <= '0;
       bist_fail_addr <= '0;
     end else if (start_in && !running && !draining) begin
@@ -165,7 +173,7 @@ module pfe_mbist_engine
   assign draining = drain != '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!local_rst_n) begin
       drain <= '0;
       bist_done <= 1'b0;
       clear <= 1'b0;
@@ -185,12 +193,10 @@ module pfe_mbist_engine
   end
 
   // Keep the macros on the BIST path until the last read is compared
+  assign active_next = local_rst_n && (running || draining || (start_in && !active));
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      active <= 1'b0;
-    end else begin
-      active <= running || draining || (start_in && !active);
-    end
+    active <= active_next;
   end
 
 endmodule

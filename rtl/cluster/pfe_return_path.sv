@@ -2,26 +2,30 @@
 
 module pfe_return_path
   import pfe_pkg::*;
+  import pfe_cluster_pkg::*;
 (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              scan_en,
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic                                        scan_en,
 
-  input  logic              ret_valid,
-  input  logic [TAG_W-1:0]  ret_tag,
-  input  logic [LINE_W-1:0] ret_data,
-  output logic              ret_credit,
+  input  logic                                        ret_valid,
+  input  logic [TAG_W-1:0]                            ret_tag,
+  input  logic [LINE_W-1:0]                           ret_data,
+  output logic                                        ret_credit,
 
-  output logic              head_valid,
-  output logic [TAG_W-1:0]  head_tag,
-  output logic [LINE_W-1:0] head_data,
-  input  logic              consume,
+  output logic                                        head_valid,
+  output logic [TAG_W-1:0]                            head_tag,
+  output logic [CORES_PER_PART-1:0]                   head_core,
+  output logic [CORES_PER_PART-1:0][THREAD_SPACE-1:0] head_thread,
+  output logic [CORES_PER_PART-1:0][SLOTS-1:0]        head_slot,
+  output logic [CORES_PER_PART-1:0]                   head_gen,
+  output logic [LINE_W-1:0]                           head_data,
+  input  logic                                        consume,
 
-  output logic              empty
+  output logic                                        empty
 );
 
-  localparam int INDEX_W = $clog2(RET_CREDITS);
-
+  localparam int COUNT_W = $clog2(RET_CREDITS + 1);
 
   // Register the return at the pins
   logic              in_valid;
@@ -41,26 +45,29 @@ module pfe_return_path
     in_data <= ret_data;
   end
 
-  // Buffer RET_CREDITS lines. The top sends only against a credit, so a line
-  // never arrives at a full buffer.
-  localparam int COUNT_W = $clog2(RET_CREDITS + 1);
-
-  logic [INDEX_W-1:0]                 write_index;
-  logic [INDEX_W-1:0]                 read_index;
+  // Buffer RET_CREDITS lines in a ring with one-hot pointers. The top sends
+  // only against a credit, so a line never arrives at a full buffer.
+  logic [RET_CREDITS-1:0]             write_select;
+  logic [RET_CREDITS-1:0]             read_select;
   logic [COUNT_W-1:0]                 count;
+  logic [RET_CREDITS-1:0][TAG_W-1:0]  tag;
   logic [RET_CREDITS-1:0][LINE_W-1:0] data;
+
+  function automatic logic [RET_CREDITS-1:0] rotate(input logic [RET_CREDITS-1:0] pointer);
+    return {pointer[RET_CREDITS-2:0], pointer[RET_CREDITS-1]};
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
+      write_select <= RET_CREDITS'(1);
+      read_select <= RET_CREDITS'(1);
       count <= '0;
     end else begin
       if (in_valid) begin
-        write_index <= write_index == INDEX_W'(RET_CREDITS - 1) ? '0 : write_index + 1'b1;
+        write_select <= rotate(write_select);
       end
       if (consume) begin
-        read_index <= read_index == INDEX_W'(RET_CREDITS - 1) ? '0 : read_index + 1'b1;
+        read_select <= rotate(read_select);
       end
       count <= count + COUNT_W'(in_valid) - COUNT_W'(consume);
     end
@@ -72,7 +79,7 @@ module pfe_return_path
 
     pfe_clock_gate u_gate (
       .clk       (clk),
-      .enable    (in_valid && write_index == INDEX_W'(entry)),
+      .enable    (in_valid && write_select[entry]),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
     );
@@ -82,44 +89,67 @@ module pfe_return_path
     end
 
     assign data[entry] = line;
+
+    always_ff @(posedge clk) begin
+      if (in_valid && write_select[entry]) begin
+        tag[entry] <= in_tag;
+      end
+    end
   end
 
-  // Move tags down a shift register, so that the head tag that steers the
-  // line comes straight from a flop
-  logic [RET_CREDITS-1:0]            valid;
-  logic [RET_CREDITS-1:0][TAG_W-1:0] tag;
-  logic [COUNT_W-1:0]                fill;
+  // Keep the head tag in its own register, with its core, thread and slot
+  // decoded and a copy of thread, slot and generation for each core's
+  // tracker bank, so that the tag that steers the line comes straight from
+  // flops. The entry behind the head, or the line arriving now, replaces it
+  // when the head is consumed. The register sits behind a clock gate, so
+  // that the late consume reaches the gate alone.
+  logic [TAG_W-1:0] following_tag;
 
-  assign fill = count - COUNT_W'(consume);
+  always_comb begin
+    following_tag = '0;
+    for (int entry = 0; entry < RET_CREDITS; entry++) begin
+      if (read_select[(entry + RET_CREDITS - 1) % RET_CREDITS]) begin
+        following_tag = following_tag | tag[entry];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= '0;
+      head_valid <= 1'b0;
     end else begin
-      for (int entry = 0; entry < RET_CREDITS; entry++) begin
-        if (in_valid && fill == COUNT_W'(entry)) begin
-          valid[entry] <= 1'b1;
-        end else if (consume) begin
-          valid[entry] <= entry + 1 < RET_CREDITS ? valid[entry+1] : 1'b0;
-        end
-      end
+      head_valid <= count + COUNT_W'(in_valid) - COUNT_W'(consume) != '0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic             head_gated_clk;
+  logic [TAG_W-1:0] next_tag;
+
+  assign next_tag = count > COUNT_W'(1) ? following_tag : in_tag;
+
+  pfe_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (consume || count == '0),
+    .scan_en   (scan_en),
+    .gated_clk (head_gated_clk)
+  );
+
+  always_ff @(posedge head_gated_clk) begin
+    head_tag <= next_tag;
+    head_core <= CORES_PER_PART'(1 << next_tag[TAG_CORE_LSB +: CORE_W]);
+    head_thread <= {CORES_PER_PART{THREAD_SPACE'(1) << next_tag[TAG_THREAD_LSB +: THREAD_W]}};
+    head_slot <= {CORES_PER_PART{SLOTS'(1) << next_tag[TAG_INDEX_LSB +: SLOT_W]}};
+    head_gen <= {CORES_PER_PART{next_tag[TAG_GEN]}};
+  end
+
+  // Present the head line through a one-hot select
+  always_comb begin
+    head_data = '0;
     for (int entry = 0; entry < RET_CREDITS; entry++) begin
-      if (in_valid && fill == COUNT_W'(entry)) begin
-        tag[entry] <= in_tag;
-      end else if (consume && entry + 1 < RET_CREDITS) begin
-        tag[entry] <= tag[entry+1];
-      end
+      head_data = head_data | (data[entry] & {LINE_W{read_select[entry]}});
     end
   end
 
-  // Present the head of the buffer
-  assign head_valid = valid[0];
-  assign head_tag = tag[0];
-  assign head_data = data[read_index];
   assign empty = count == '0 && !in_valid;
 
   // Return one credit for each line consumed

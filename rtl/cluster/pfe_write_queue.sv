@@ -4,25 +4,25 @@ module pfe_write_queue
   import pfe_pkg::*;
   import pfe_cluster_pkg::*;
 (
-  input  logic                                  clk,
-  input  logic                                  rst_n,
-  input  logic                                  scan_en,
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
 
-  input  logic                                  push,
-  input  logic [WORD_W-1:0]                     push_word,
-  input  logic [LINE_W-1:0]                     push_data,
+  input  logic                                 push,
+  input  logic [WORD_W-1:0]                    push_word,
+  input  logic [LINE_W-1:0]                    push_data,
 
-  input  logic [WORD_W-1:0]                     match_word,
-  output logic                                  match,
-  output logic                                  match_entry,
+  input  logic [WORD_W-1:0]                    match_word,
+  output logic                                 match,
+  output logic                                 match_entry,
 
-  input  logic                                  pop,
-  output logic                                  head,
-  output logic [WORD_W-1:0]                     head_word,
+  input  logic                                 pop,
+  output logic                                 head,
+  output logic [WORD_W-1:0]                    head_word,
 
-  output logic [QUEUE_ENTRIES-1:0][LINE_W-1:0]  data,
-  output logic                                  empty,
-  output logic                                  full
+  output logic [QUEUE_ENTRIES-1:0][LINE_W-1:0] data,
+  output logic                                 empty,
+  output logic                                 full
 );
 
   logic [QUEUE_ENTRIES-1:0]             valid;
@@ -80,18 +80,17 @@ module pfe_write_queue
     assign data[entry] = line;
   end
 
-  // Find the youngest matching entry
+  // Find the youngest matching entry. Both entries are compared alike, and
+  // the head only picks between two matches, where the younger is the one
+  // behind the head.
+  logic [QUEUE_ENTRIES-1:0] hit;
+
   always_comb begin
-    match = 1'b0;
-    match_entry = head;
-    if (valid[head] && word[head] == match_word) begin
-      match = 1'b1;
-      match_entry = head;
+    for (int entry = 0; entry < QUEUE_ENTRIES; entry++) begin
+      hit[entry] = valid[entry] && word[entry] == match_word;
     end
-    if (valid[!head] && word[!head] == match_word) begin
-      match = 1'b1;
-      match_entry = !head;
-    end
+    match = hit != '0;
+    match_entry = hit == '1 ? !head : hit[1];
   end
 
 endmodule

@@ -7,6 +7,7 @@ module part_cluster_tb;
   import pfe_pkg::*;
 
   localparam int NCORE = CORES_PER_PART;
+  localparam int THREAD_SPACE_TB = 1 << THREAD_W;
   localparam int WINDOW = 256;
   localparam int SPAN = 1024;
 
@@ -172,6 +173,8 @@ module part_cluster_tb;
   logic [ADDR_W-1:0] handle_of [NCORE][THREADS];
   bit     edited [NCORE][THREADS];
   int     edit_base [NCORE][THREADS];
+  int     edit_zeros [NCORE][THREADS];
+  int     edit_shift [NCORE][THREADS];
 
   // Use the memory model's byte pattern
   function automatic logic [7:0] memory_byte(input longint position);
@@ -209,17 +212,36 @@ module part_cluster_tb;
   int edits_ignored = 0;
   int reads_checked = 0;
 
+  // Compose the record (B, Z, S) first, and ignore a notice outside the
+  // zero run or one that takes S outside -512 to 511 or Z above 511
   function automatic bit apply_edit(input int core, input int thread, input int offset, input int delta);
     int updated [SPAN];
-    if (edited[core][thread]
-        && !(offset >= edit_base[core][thread] && offset <= edit_base[core][thread] + zero_run(core, thread))) begin
+    int base;
+    int zeros;
+    int shift;
+    if (edited[core][thread]) begin
+      base = edit_base[core][thread];
+      zeros = edit_zeros[core][thread];
+      shift = edit_shift[core][thread];
+    end else begin
+      base = offset;
+      zeros = 0;
+      shift = 0;
+    end
+    if (offset < base || offset > base + zeros) begin
       edits_ignored++;
       return 0;
     end
-    if (!edited[core][thread]) begin
-      edited[core][thread] = 1;
-      edit_base[core][thread] = offset;
+    shift = shift + delta;
+    zeros = delta > 0 ? zeros + delta : (zeros + delta > offset - base ? zeros + delta : offset - base);
+    if (shift < -512 || shift > 511 || zeros > 511) begin
+      edits_ignored++;
+      return 0;
     end
+    edited[core][thread] = 1;
+    edit_base[core][thread] = base;
+    edit_zeros[core][thread] = zeros;
+    edit_shift[core][thread] = shift;
     for (int index = 0; index < SPAN; index++) begin
       if (index < offset) begin
         updated[index] = source[core][thread][index];
@@ -233,6 +255,10 @@ module part_cluster_tb;
     end
     source[core][thread] = updated;
     edits_applied++;
+    if (zero_run(core, thread) != zeros && zeros < SPAN - base) begin
+      $display("ERROR: reference zero run %0d, record %0d", zero_run(core, thread), zeros);
+      errors++;
+    end
     return 1;
   endfunction
 
@@ -267,7 +293,8 @@ module part_cluster_tb;
 
   always @(posedge clk) begin
     for (int core = 0; core < NCORE; core++) begin
-      if (!rst_n || dut.block || !dut.reset_n || core_rd_ready[core] || miss_valid[core] == '1) begin
+      if (!rst_n || dut.quiet || dut.bist_active || !dut.reset_n || core_rd_ready[core]
+          || miss_valid[core] == '1) begin
         ready_low[core] <= 0;
       end else begin
         ready_low[core] <= ready_low[core] + 1;
@@ -287,9 +314,9 @@ module part_cluster_tb;
     if (trace && req_valid) begin
       $display("%0d request %h tag %h", cycle, req_addr, req_tag);
     end
-    if (trace && (dut.u_return.valid != 0 || dut.u_return.in_valid)) begin
-      $display("%0d buffer in %b write %0d read %0d valid %b", cycle, dut.u_return.in_valid,
-               dut.u_return.write_index, dut.u_return.read_index, dut.u_return.valid);
+    if (trace && (dut.u_return.count != 0 || dut.u_return.in_valid)) begin
+      $display("%0d buffer in %b write %b read %b count %0d", cycle, dut.u_return.in_valid,
+               dut.u_return.write_select, dut.u_return.read_select, dut.u_return.count);
     end
     if (trace && ret_valid) begin
       $display("%0d line %h", cycle, ret_tag);
@@ -430,7 +457,9 @@ module part_cluster_tb;
     end
     @(negedge clk);
     core_ed_valid[core] = 1'b0;
-    void'(apply_edit(core, thread, offset, delta));
+    if (thread < THREADS) begin
+      void'(apply_edit(core, thread, offset, delta));
+    end
   endtask
 
   task automatic release_thread(input int core, input int thread);
@@ -497,17 +526,24 @@ module part_cluster_tb;
     end
   endtask
 
+  // Check in every cycle after the first reset that no control output is
+  // unknown, which only a four-state simulator can show
+  bit reset_done = 0;
+
+  always @(posedge clk) begin
+    if (reset_done && $isunknown({core_rd_ready, core_rd_rvalid, core_ed_ready, core_ds_valid, dsp_credit,
+                                  req_valid, ret_credit, rel_valid, cfg_rvalid, bist_done, bist_fail,
+                                  bist_idle, scan_out})) begin
+      fail("control output unknown after reset");
+    end
+  end
+
   task automatic reset_partition();
     rst_n = 1'b0;
     step(4);
     rst_n = 1'b1;
     step(QUIET_CYCLES + 4);
-
-    // Check that no control output is unknown after reset
-    if ($isunknown({core_rd_ready, core_rd_rvalid, core_ed_ready, core_ds_valid, dsp_credit, req_valid,
-                    ret_credit, rel_valid, cfg_rvalid, bist_done, bist_fail, bist_idle, scan_out})) begin
-      fail("control output unknown after reset");
-    end
+    reset_done = 1;
   endtask
 
   // Check hits for five cycles from acceptance and six from presentation,
@@ -691,6 +727,14 @@ module part_cluster_tb;
       wait_valid(4, 2, slot);
     end
     edit(4, 2, 40, 5);
+    begin
+      longint accepted_at;
+      accepted_at = cycle;
+      while (!core_ed_ready[4]) begin
+        step();
+      end
+      $display("shifted_edit: the edit port was busy for %0d cycles", cycle - accepted_at);
+    end
     read_window(4, 2);
     edit(4, 2, 40, 4);
     read_window(4, 2);
@@ -719,6 +763,7 @@ module part_cluster_tb;
 
   // Release a thread while the aligner rebuilds it
   task automatic test_release_during_edit();
+    int count;
     $display("test release_during_edit");
     dispatch(5, 1, 24'h008000, 2);
     for (int slot = 0; slot < 8; slot++) begin
@@ -726,7 +771,14 @@ module part_cluster_tb;
     end
     memory.hold = 1;
     edit(5, 1, 40, 5);
-    step(6);
+    count = 0;
+    while (dut.u_aligner.outstanding == 0 && count < 40) begin
+      step();
+      count++;
+    end
+    if (dut.u_aligner.outstanding == 0) begin
+      fail("aligner sent no fetch");
+    end
     release_thread(5, 1);
     step(20);
     if (reported[5][1]) begin
@@ -832,10 +884,157 @@ module part_cluster_tb;
     wait_cycles_until_idle(200);
   endtask
 
+  // Take notices up to the record's limits and past them. A notice that
+  // would take the zero run above 511 or the shift below -512 is accepted
+  // and ignored, and the window keeps its former bytes.
+  task automatic test_edit_limits();
+    int ignored;
+    $display("test edit_limits");
+    dispatch(3, 1, 24'h00c000, 2);
+    for (int slot = 0; slot < 8; slot++) begin
+      wait_valid(3, 1, slot);
+    end
+    ignored = edits_ignored;
+    edit(3, 1, 10, 255);
+    edit(3, 1, 10, 255);
+    edit(3, 1, 12, 2);
+    if (edits_ignored != ignored + 1) begin
+      fail("zero run of 512 not ignored by the reference");
+    end
+    read_window(3, 1);
+    edit(3, 1, 12, -256);
+    edit(3, 1, 12, -256);
+    read_window(3, 1);
+    edit(3, 1, 12, 1);
+    read_window(3, 1);
+    $display("edit_limits: record (%0d, %0d, %0d) after the insertions", edit_base[3][1], edit_zeros[3][1],
+             edit_shift[3][1]);
+    release_thread(3, 1);
+    wait_cycles_until_idle(300);
+
+    dispatch(3, 2, 24'h00d000, 1);
+    ignored = edits_ignored;
+    edit(3, 2, 5, -256);
+    edit(3, 2, 5, -256);
+    read_window(3, 2);
+    edit(3, 2, 5, -1);
+    if (edits_ignored != ignored + 1) begin
+      fail("shift of -513 not ignored by the reference");
+    end
+    read_window(3, 2);
+    edit(3, 2, 5, 3);
+    read_window(3, 2);
+    $display("edit_limits: record (%0d, %0d, %0d) after the removals", edit_base[3][2], edit_zeros[3][2],
+             edit_shift[3][2]);
+    release_thread(3, 2);
+    wait_cycles_until_idle(300);
+  endtask
+
+  // Stage words 0 to 6 under one class and commit them with word 7 of
+  // another. The staging line is shared, so the second class gets them.
+  task automatic test_template_staging();
+    logic [31:0] words [8];
+    logic [31:0] readback;
+    logic [31:0] unused;
+    longint      accepted;
+    longint      answered;
+    int          count;
+    $display("test template_staging");
+    foreach (words[index]) words[index] = '0;
+    words[0] = range_word(0, 64, 32);
+    words[5] = range_word(0, 160, 1);
+    for (int word = 0; word < 7; word++) begin
+      cfg_access(1, 5, word, words[word], unused);
+    end
+    words[7] = range_word(0, 224, 32);
+    cfg_access(1, 9, 7, words[7], unused);
+    for (int word = 0; word < 8; word++) begin
+      cfg_access(0, 9, word, '0, readback);
+      if (readback !== words[word]) begin
+        fail($sformatf("class 9 word %0d read %h, expected %h", word, readback, words[word]));
+      end
+    end
+    if (dut.u_expander.class_valid[5] !== 1'b0 || dut.u_expander.class_valid[9] !== 1'b1) begin
+      fail("class 5 valid or class 9 invalid after the staged commit");
+    end
+
+    // Dispatch class 9, which fetches lines 2, 5 and 7, and class 5, which
+    // fetches nothing
+    wait_cycles_until_idle(200);
+    count = memory.requests;
+    dispatch(4, 1, 24'h00e000, 9);
+    dispatch(4, 2, 24'h00f000, 5);
+    step(40);
+    if (memory.requests - count != 3) begin
+      fail($sformatf("staged templates fetched %0d lines, expected 3", memory.requests - count));
+    end
+    for (int slot = 0; slot < 8; slot++) begin
+      if ((slot_state(4, 1, slot) == 2'd3) != (slot == 2 || slot == 5 || slot == 7)) begin
+        fail($sformatf("class 9 slot %0d state %0d", slot, slot_state(4, 1, slot)));
+      end
+    end
+    read(4, 1, 14, 0, 1, accepted, answered);
+    release_thread(4, 1);
+    release_thread(4, 2);
+    wait_cycles_until_idle(200);
+  endtask
+
+  // Use a thread at or above THREADS. Its reads are answered at once, and
+  // its notices and releases change nothing.
+  task automatic test_absent();
+    longint accepted;
+    longint answered;
+    int     count;
+    int     absent;
+    $display("test absent");
+    absent = THREAD_SPACE_TB - 1;
+    if (THREADS >= THREAD_SPACE_TB) begin
+      $display("absent: THREADS is %0d, every thread exists", THREADS);
+      return;
+    end
+    wait_cycles_until_idle(200);
+    count = memory.requests;
+    read(5, absent, 6, 3, 0, accepted, answered);
+    if (answered - accepted != 5) begin
+      fail($sformatf("read of thread %0d answered %0d cycles after acceptance", absent, answered - accepted));
+    end
+    edit(5, absent, 20, 4);
+    core_rl_valid[5] = 1'b1;
+    core_rl_thread[5*THREAD_W +: THREAD_W] = THREAD_W'(absent);
+    step();
+    core_rl_valid[5] = 1'b0;
+    for (int index = 0; index < 40; index++) begin
+      @(posedge clk);
+      if (rel_valid) begin
+        fail($sformatf("release of thread %0d reported", absent));
+      end
+    end
+    @(negedge clk);
+    read(5, absent, 2, 4, 0, accepted, answered);
+    if (answered - accepted != 5) begin
+      fail($sformatf("read of thread %0d after a notice answered %0d cycles after acceptance", absent,
+                     answered - accepted));
+    end
+    if (memory.requests != count) begin
+      fail($sformatf("thread %0d sent %0d requests", absent, memory.requests - count));
+    end
+    wait_cycles_until_idle(200);
+    $display("absent: thread %0d answered in 5 cycles, notice and release had no effect", absent);
+  endtask
+
   // Run BIST on every macro
   task automatic test_bist();
     int count;
     $display("test bist");
+
+    // Leave a packet with an edit on core 1 thread 1, whose record BIST
+    // clears and whose packet it keeps
+    dispatch(1, 1, 24'h011000, 2);
+    for (int slot = 0; slot < 8; slot++) begin
+      wait_valid(1, 1, slot);
+    end
+    edit(1, 1, 40, 5);
+    read_window(1, 1);
     wait_cycles_until_idle(200);
     bist_start = 1'b1;
     step();
@@ -880,6 +1079,21 @@ module part_cluster_tb;
       end
     end
     setup_templates();
+
+    // Read the kept packet unedited, then edit it at another place, which
+    // composes as a first notice
+    if (!$test$plusargs("stuck_macro")) begin
+      edited[1][1] = 0;
+      for (int index = 0; index < SPAN; index++) begin
+        source[1][1][index] = index;
+      end
+      read_window(1, 1);
+      edit(1, 1, 100, 7);
+      read_window(1, 1);
+      $display("bist: packet kept without its edit record");
+    end
+    release_thread(1, 1);
+    wait_cycles_until_idle(200);
   endtask
 
   // Reset in mid-traffic. The ports stay closed through the quiet window,
@@ -1016,6 +1230,9 @@ module part_cluster_tb;
     if (name == "all" || name == "misses") test_misses();
     if (name == "all" || name == "miss_burst") test_miss_burst();
     if (name == "all" || name == "expand_rate") test_expand_rate();
+    if (name == "all" || name == "edit_limits") test_edit_limits();
+    if (name == "all" || name == "template_staging") test_template_staging();
+    if (name == "all" || name == "absent") test_absent();
     if (name == "all" || name == "stress") test_stress();
     if (name == "all" || name == "reset") test_reset();
     if (name == "all" || name == "bist") test_bist();

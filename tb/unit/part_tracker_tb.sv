@@ -30,7 +30,6 @@ module part_tracker_tb;
   logic [THREAD_W-1:0]                   release_thread = '0;
   logic                                  dispatch_valid = 1'b0;
   logic [THREAD_W-1:0]                   dispatch_thread = '0;
-  logic                                  hold_valid = 1'b0;
   logic [THREAD_W-1:0]                   demand_thread = '0;
   logic [SLOT_W-1:0]                     demand_slot = '0;
   logic [THREAD_W-1:0]                   lookup_thread = '0;
@@ -41,9 +40,9 @@ module part_tracker_tb;
   logic [MISS_ENTRIES-1:0]               wake_fetchable;
   logic                                  demand_fetchable;
   logic                                  demand_gen;
-  logic                                  expand_fetchable;
-  logic                                  expand_wait;
-  logic                                  expand_gen;
+  logic [1:0]                            expand_fetchable;
+  logic [1:0]                            expand_wait;
+  logic [1:0]                            expand_gen;
   logic [ADDR_W-1:0]                     handle;
   logic                                  ret_live;
   logic [REC_W-1:0]                      record;
@@ -67,37 +66,37 @@ module part_tracker_tb;
     .demand_slot      (SLOTS'(1) << demand_slot),
     .demand_fetchable (demand_fetchable),
     .demand_gen       (demand_gen),
-    .expand_thread    (THREAD_SPACE'(1) << demand_thread),
-    .expand_slot      (SLOTS'(1) << demand_slot),
+    .expand_thread    ({2{THREAD_SPACE'(1) << demand_thread}}),
+    .expand_slot      ({2{SLOTS'(1) << demand_slot}}),
     .expand_fetchable (expand_fetchable),
     .expand_wait      (expand_wait),
     .expand_gen       (expand_gen),
-    .handle_thread    ('0),
+    .handle_thread    (THREAD_SPACE'(1)),
     .handle           (handle),
+    .handle_upper     (),
     .issue_valid      (issue_valid),
-    .issue_thread     (issue_thread),
-    .issue_slot       (issue_slot),
+    .issue_thread     (THREAD_SPACE'(1) << issue_thread),
+    .issue_slot       (SLOTS'(1) << issue_slot),
     .ret_valid        (ret_valid),
-    .ret_thread       (ret_thread),
-    .ret_slot         (ret_slot),
+    .ret_thread       (THREAD_SPACE'(1) << ret_thread),
+    .ret_slot         (SLOTS'(1) << ret_slot),
     .ret_gen          (ret_gen),
     .ret_live         (ret_live),
-    .hold_valid       (hold_valid),
-    .hold_thread      ('0),
-    .hold_slots       ('0),
+    .hold             ('0),
     .squash_valid     (squash_valid),
-    .squash_thread    (squash_thread),
-    .squash_first     (squash_first),
+    .squash_thread    (THREAD_SPACE'(1) << squash_thread),
+    .squash_slots     (SLOTS'({SLOTS{1'b1}} << squash_first)),
     .squash_record    ('0),
     .align_valid      (align_valid),
-    .align_thread     (align_thread),
-    .align_slot       (align_slot),
+    .align_thread     (THREAD_SPACE'(1) << align_thread),
+    .align_slot       (SLOTS'(1) << align_slot),
     .release_valid    (release_valid),
-    .release_thread   (release_thread),
+    .release_thread   (THREAD_SPACE'(1) << release_thread),
     .dispatch_valid   (dispatch_valid),
-    .dispatch_thread  (dispatch_thread),
+    .dispatch_thread  (THREAD_SPACE'(1) << dispatch_thread),
     .dispatch_handle  (24'h000100),
-    .record_thread    ('0),
+    .dispatch_upper   ('0),
+    .record_thread    (THREAD_SPACE'(1)),
     .record           (record),
     .record_active    (record_active),
     .record_handle    (record_handle),
@@ -203,7 +202,7 @@ module part_tracker_tb;
     demand_thread = 3'd1;
     demand_slot = 3'd2;
     #0.1;
-    if (demand_fetchable || !expand_wait) begin
+    if (demand_fetchable || !expand_wait[0]) begin
       $display("ERROR fetch allowed while a stale line is in flight");
       errors++;
     end else begin
@@ -258,14 +257,14 @@ module part_tracker_tb;
     expect_slot("fetch of a released thread", 1, 7, SLOT_EMPTY, 1, 1);
 
     // Meet a live return with a squash
-    dispatch(3);
+    dispatch(2);
     step();
-    issue(3, 5);
+    issue(2, 5);
     step();
-    give_return(3, 5, 0);
-    squash(3, 4);
+    give_return(2, 5, 0);
+    squash(2, 4);
     step();
-    expect_slot("return and squash together", 3, 5, SLOT_REBUILD, 0, 0);
+    expect_slot("return and squash together", 2, 5, SLOT_REBUILD, 0, 0);
 
     if (errors == 0) begin
       $display("PASS part_tracker_tb");
