@@ -35,6 +35,14 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # or every output would lose its depth and every input gain it.
 set_clock_latency 0 [all_clocks]
 
+# Aim inside the clock by the level's margin. Synthesis spends every
+# picosecond it sees on area, and placement then loses 50 to 100 ps on wires.
+if {[info exists env(SYNTH_MARGIN)] && $env(SYNTH_MARGIN) > 0} {
+    set margin $env(SYNTH_MARGIN)
+    puts "synthesis: setup margin $margin ps"
+    set_clock_uncertainty -setup [expr {20 + $margin}] [get_clocks clk]
+}
+
 synthesize -effort high -stages $out/stages
 write_netlist -flat -paths $out/$top.v
 puts "synthesis: wrote $out/$top.v"

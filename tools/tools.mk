@@ -30,7 +30,7 @@ define synth_run
 @mkdir -p $(2)
 @SYNTH_TOP='$(1)' SYNTH_OUT='$(2)' SYNTH_SDC='$(3)' SYNTH_RTL='$(4)' \
 SYNTH_BLACKBOX='$(5)' SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
-SYNTH_THREADS='$(SYNTH_THREADS)' $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
+SYNTH_THREADS='$(SYNTH_THREADS)' SYNTH_MARGIN='$(SYNTH_MARGIN_$(1))' $(SYNTH) $(SYNTH_SCRIPT) > $(2)/synth.log 2>&1 \
   || { rm -f $(2)/$(1).v; tail -20 $(2)/synth.log; exit 1; }
 endef
 
