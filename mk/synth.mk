@@ -25,6 +25,11 @@ else
 SYNTH_ROOT := $(BUILD)
 endif
 
+# Setup margin in ps that synthesis keeps inside the clock, by level.
+# Placement lost 50 to 100 ps on the partition's paths (run r02).
+SYNTH_MARGIN_pfe_cluster := 60
+SYNTH_MARGIN_pfe_top := 30
+
 CLUSTER_SYNTH_DIR := $(SYNTH_ROOT)/pfe_cluster/synth
 CLUSTER_NETLIST := $(CLUSTER_SYNTH_DIR)/pfe_cluster.v
 CLUSTER_SDC := constraints/pfe_cluster_func.sdc
@@ -52,10 +57,10 @@ define synth_stamp
 endef
 
 $(CLUSTER_SYNTH_DIR)/inputs.sha256: synth-always $(CLUSTER_RTL_FILES)
-	$(call synth_stamp,$(CLUSTER_RTL_FILES) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT),pfe_cluster)
+	$(call synth_stamp,$(CLUSTER_RTL_FILES) $(CLUSTER_SDC_FILES) $(SYNTH_SCRIPT),pfe_cluster margin $(SYNTH_MARGIN_pfe_cluster))
 
 $(TOP_SYNTH_DIR)/inputs.sha256: synth-always $(TOP_RTL_FILES)
-	$(call synth_stamp,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT),pfe_top pfe_cluster)
+	$(call synth_stamp,$(TOP_RTL_FILES) $(TOP_SDC_FILES) $(SYNTH_SCRIPT),pfe_top pfe_cluster margin $(SYNTH_MARGIN_pfe_top))
 
 # Partition, flat, with its own macros
 $(CLUSTER_NETLIST): $(CLUSTER_SYNTH_DIR)/inputs.sha256

@@ -17,3 +17,5 @@ Each run that decided something has a short record beside it.
    * - ``r02_first_placement.rst``
      - Partition outline, top placement guides, scan_en buffering, and the
        long RTL paths handed back for repair
+   * - ``r03_partition_repipeline.rst``
+     - Partition paths re-pipelined, and a setup margin kept by synthesis
