@@ -48,6 +48,15 @@ set_input_delay {*}$clk_outside -min 0 $spine_inputs
 set_output_delay {*}$clk_outside -max 400 $spine_outputs
 set_output_delay {*}$clk_outside -min 0 $spine_outputs
 
+# Repair times the test pins at the functional period. Give them no outside
+# delay there, so that it builds their trees and mends the shift hold paths
+# without chasing a budget that only shift has to meet.
+if {$::pfe_mode eq "flow"} {
+    set test_inputs [get_ports {scan_en test_mode scan_in*}]
+    set_input_delay {*}$clk_outside -max 0 $test_inputs
+    set_output_delay {*}$clk_outside -max 0 [get_ports scan_out*]
+}
+
 # Core ports
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
