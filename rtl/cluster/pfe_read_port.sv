@@ -480,38 +480,20 @@ module pfe_read_port
                          | (queue_data[1][LINE_W-1:RDATA_W] & {RDATA_W{forward_pick[3]}});
   end
 
-  // Select the half line
-  logic                select_valid;
-  logic [RD_TAG_W-1:0] select_tag;
-  logic [RDATA_W-1:0]  select_data;
-
-  always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
-      select_valid <= 1'b0;
-    end else begin
-      select_valid <= read_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    select_tag <= read_tag;
-    select_data <= (mem_rdata[RDATA_W-1:0] & {RDATA_W{read_pick[0]}})
-                   | (mem_rdata[LINE_W-1:RDATA_W] & {RDATA_W{read_pick[1]}})
-                   | (read_forward_data & {RDATA_W{read_pick[2]}});
-  end
-
-  // Register the answer at the port
+  // Select the half line into the answer register at the port
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       core_rd_rvalid <= 1'b0;
     end else begin
-      core_rd_rvalid <= select_valid;
+      core_rd_rvalid <= read_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    core_rd_rdata <= select_data;
-    core_rd_rtag <= select_tag;
+    core_rd_rtag <= read_tag;
+    core_rd_rdata <= (mem_rdata[RDATA_W-1:0] & {RDATA_W{read_pick[0]}})
+                     | (mem_rdata[LINE_W-1:RDATA_W] & {RDATA_W{read_pick[1]}})
+                     | (read_forward_data & {RDATA_W{read_pick[2]}});
   end
 
   // Drive ready. Keep a free miss entry for every read that may be accepted
@@ -548,6 +530,6 @@ module pfe_read_port
 
   // Flag an empty port
   assign idle = !port_valid && miss_valid == '0 && !look_valid && !addr_valid && !read_valid
-                && !select_valid && !core_rd_rvalid && queue_empty;
+                && !core_rd_rvalid && queue_empty;
 
 endmodule

@@ -277,7 +277,7 @@ module part_cluster_tb;
         end
         returned[core][tag] = 1;
         returned_data[core][tag] = core_rd_rdata[core*RDATA_W +: RDATA_W];
-        returned_cycle[core][tag] = cycle - 1;
+        returned_cycle[core][tag] = cycle;
       end
     end
   end
