@@ -1,0 +1,1310 @@
+// Test sequences of the testbench
+
+  string figure_names [$];
+  string figure_values [$];
+
+  function automatic void add_figure(input string name, input string value);
+    figure_names.push_back(name);
+    figure_values.push_back(value);
+  endfunction
+
+  function automatic void report_and_finish();
+    int ready_latest;
+    ready_latest = -1;
+    for (int core = 0; core < core_total; core++) begin
+      if (ready_return[core] > ready_latest) begin
+        ready_latest = ready_return[core];
+      end
+    end
+    add_figure("cycles", $sformatf("%0d", cycle));
+    add_figure("read_ready_after_reset", $sformatf("%0d", ready_latest));
+    add_figure("reads", $sformatf("%0d", reads_answered));
+    add_figure("hits", $sformatf("%0d", hits_answered));
+    add_figure("hit_latency_max", $sformatf("%0d", hit_latency_max));
+    add_figure("read_latency_max", $sformatf("%0d", read_latency_max));
+    if (return_to_data_max > 0) begin
+      add_figure("return_to_data_min", $sformatf("%0d", return_to_data_min));
+      add_figure("return_to_data_max", $sformatf("%0d", return_to_data_max));
+    end
+    if (outputs_in_reset > 0) begin
+      add_figure("outputs_during_reset", $sformatf("%0d", outputs_in_reset));
+    end
+    add_figure("bank_outstanding_max", $sformatf("%0d", u_memory.max_outstanding));
+    add_figure("bank_requests", $sformatf("%0d", u_memory.requests));
+    add_figure("ahb_wait_max", $sformatf("%0d", u_ahb.max_waits));
+    add_figure("requests_for_free_threads", $sformatf("%0d", idle_thread_requests));
+    foreach (figure_names[index]) begin
+      $display("FIGURE %s %s", figure_names[index], figure_values[index]);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endfunction
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // resets at the start of every run
+  task automatic apply_first_reset();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    fork
+      begin
+        repeat (20) @(posedge clk);
+        #(period_ns / 3.0);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (10) @(posedge hclk);
+        #(u_ahb.DRIVE_DELAY);
+        hresetn = 1'b1;
+      end
+      begin
+        repeat (2) @(posedge tck);
+        #5.0;
+        trst_n = 1'b1;
+        u_tap.move(1'b0);
+      end
+    join
+    wait_for_window_end();
+    progress("resets released");
+  endtask
+
+  task automatic wait_for_window_end();
+    while (exempt) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // configuration writes
+  task automatic write_rule(input int rule, input rule_t value);
+    u_ahb.list_write = '{default: 1'b1};
+    u_ahb.list_size = '{default: 3'd2};
+    u_ahb.list_addr[0] = reg_rule(rule, 0);
+    u_ahb.list_wdata[0] = value.value[31:0];
+    u_ahb.list_addr[1] = reg_rule(rule, 1);
+    u_ahb.list_wdata[1] = {24'b0, value.value[39:32]};
+    u_ahb.list_addr[2] = reg_rule(rule, 2);
+    u_ahb.list_wdata[2] = value.mask[31:0];
+    u_ahb.list_addr[3] = reg_rule(rule, 3);
+    u_ahb.list_wdata[3] = {value.valid, 17'b0, value.class_id, value.mask[39:32]};
+    u_ahb.run_list(4);
+    for (int index = 0; index < 4; index++) begin
+      if (u_ahb.list_error[index]) begin
+        fail($sformatf("AHB write of rule %0d got an ERROR response", rule));
+      end
+    end
+    rules[rule] = value;
+  endtask
+
+  task automatic write_template(input int class_id, input logic [255:0] words);
+    u_ahb.list_write = '{default: 1'b1};
+    u_ahb.list_size = '{default: 3'd2};
+    for (int word = 0; word < 8; word++) begin
+      u_ahb.list_addr[word] = reg_template(class_id, word);
+      u_ahb.list_wdata[word] = words[32*word +: 32];
+    end
+    u_ahb.run_list(8);
+    for (int word = 0; word < 8; word++) begin
+      if (u_ahb.list_error[word]) begin
+        fail($sformatf("AHB write of template %0d word %0d got an ERROR response", class_id, word));
+      end
+    end
+    templates[class_id] = words;
+    template_valid[class_id] = 1'b1;
+  endtask
+
+  // The bench checks that no header is accepted with dispatch_enable 0 from
+  // a few cycles after the write, since hdr_ready is registered.
+  task automatic set_dispatch(input bit enable);
+    if (enable) begin
+      dispatch_enable = 1'b1;
+    end
+    u_ahb.write(REG_CTRL, {31'b0, enable});
+    if (!enable) begin
+      wait_cycles(4);
+      dispatch_enable = 1'b0;
+    end
+  endtask
+
+  task automatic write_thread_enable(input int index, input logic [31:0] value);
+    u_ahb.write(reg_thread_en(index), value);
+    for (int core = 4 * index; core < 4 * index + 4; core++) begin
+      for (int thread = 0; thread < 8; thread++) begin
+        thread_enable[core][thread] = value[8 * (core % 4) + thread] && thread < THREADS;
+      end
+    end
+  endtask
+
+  // Enable exactly one thread of the block.
+  task automatic enable_only(input int core, input int thread);
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, (index == core / 4) ? 32'(1) << (8 * (core % 4) + thread) : 32'h0);
+    end
+  endtask
+
+  task automatic enable_all_threads();
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // rules and four-line templates of the workload
+  localparam logic [1:0] BASE_ZERO = 2'd0;
+  localparam logic [1:0] BASE_L2 = 2'd1;
+  localparam logic [1:0] BASE_L3 = 2'd2;
+  localparam logic [1:0] BASE_L4 = 2'd3;
+
+  function automatic rule_t make_rule(input logic [5:0] class_id, input logic [39:0] value, input logic [39:0] mask);
+    rule_t rule;
+    rule.valid = 1'b1;
+    rule.class_id = class_id;
+    rule.value = value;
+    rule.mask = mask;
+    return rule;
+  endfunction
+
+  task automatic program_workload();
+    logic [255:0] words;
+
+    // two MPLS labels, then IPv6 without tags, then IPv4 TCP
+    write_rule(0, make_rule(6'd3, 40'h02_0000_0000 << 1, 40'h0E_0000_0000));
+    write_rule(1, make_rule(6'd2, {2'd2, 2'd0, 36'h0}, {4'hF, 36'h0}));
+    write_rule(2, make_rule(6'd1, {2'd1, 14'h0, 8'd6, 16'h0}, {2'h3, 14'h0, 8'hFF, 16'h0}));
+
+    // window lines 0 to 3
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_ZERO, 0, 128);
+    write_template(0, words);
+
+    // lines 0, 1, 5 and 6 for IPv4 TCP
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_ZERO, 0, 64);
+    words[63:32] = template_range(1'b1, BASE_L3, 150, 40);
+    write_template(1, words);
+
+    // lines 0, 1, 2 and 7 for IPv6
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_L3, -14, 54);
+    words[63:32] = template_range(1'b1, BASE_L4, 10, 22);
+    words[255:224] = template_range(1'b1, BASE_ZERO, 224, 32);
+    write_template(2, words);
+
+    // lines 0, 1, 3 and 4 for MPLS
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_L4, -42, 64);
+    words[95:64] = template_range(1'b1, BASE_L2, 82, 50);
+    write_template(3, words);
+  endtask
+
+  task automatic set_core_mode(input int mode);
+    for (int core = 0; core < core_total; core++) begin
+      core_mode[core] = mode;
+    end
+  endtask
+
+  function automatic bit cores_idle(input bit include_busy);
+    for (int core = 0; core < core_total; core++) begin
+      if (read_count[core] != 0 || outstanding[core] != 0 || release_count[core] != 0 ||
+          core_ed_valid[core] || core_rl_valid[core]) begin
+        return 1'b0;
+      end
+      if (include_busy && core_mode[core] == MODE_WORKLOAD) begin
+        for (int thread = 0; thread < 8; thread++) begin
+          if (thread_busy[core][thread]) begin
+            return 1'b0;
+          end
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit memory_idle();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (u_memory.outstanding[bank] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Stop offering headers and wait until every one is dispatched and every
+  // read, release and line has completed.
+  task automatic drain(input int limit = 3000);
+    int waited;
+    header_mode = HEADERS_NONE;
+    waited = 0;
+    while (waited < limit && (header_queue.size() != 0 || hdr_valid || expected.size() != 0 ||
+                              !cores_idle(1'b1) || !memory_idle())) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("traffic did not drain in %0d cycles: %0d headers queued, %0d not dispatched, cores %s, memory %s",
+                     limit, header_queue.size() + int'(hdr_valid), expected.size(),
+                     cores_idle(1'b1) ? "idle" : "busy", memory_idle() ? "idle" : "busy"));
+      show_waiting_cores();
+    end
+  endtask
+
+  // Print the first few cores that still wait on something.
+  function automatic void show_waiting_cores();
+    int shown;
+    shown = 0;
+    for (int core = 0; core < core_total && shown < 4; core++) begin
+      string threads;
+      threads = "";
+      for (int thread = 0; thread < 8; thread++) begin
+        if (thread_busy[core][thread]) begin
+          threads = {threads, $sformatf(" %0d(reads %0d, fetched %b)", thread, thread_reads[core][thread],
+                                        thread_fetched[core][thread])};
+        end
+      end
+      if (read_count[core] != 0 || outstanding[core] != 0 || release_count[core] != 0) begin
+        $display("  core %0d: %0d reads queued, %0d outstanding, %0d releases queued, ready %b, busy threads%s",
+                 core, read_count[core], outstanding[core], release_count[core],
+                 core_rd_ready[core], threads);
+        for (int tag = 0; tag < READ_TAGS; tag++) begin
+          if (read_valid[core][tag]) begin
+            $display("    tag %0d: thread %0d word %0d accepted at cycle %0d", tag, read_thread[core][tag],
+                     read_addr[core][tag], read_accept[core][tag]);
+          end
+        end
+        shown++;
+      end
+    end
+  endfunction
+
+  task automatic finish_run();
+    drain();
+    if (expected.size() != 0) begin
+      fail($sformatf("%0d accepted headers never gave a dispatch notice", expected.size()));
+    end
+    report_and_finish();
+  endtask
+
+  // Offer one header and wait for its dispatch notice.
+  task automatic dispatch_header(input int kind, output int core, output int thread, output logic [23:0] handle);
+    int waited;
+    handle = 24'(random_word());
+    while (expected.exists(int'(handle)) || dispatch_core.exists(int'(handle))) begin
+      handle = 24'(random_word());
+    end
+    queue_header(make_header(kind), handle, 14'(random_range(64, 1518)));
+    waited = 0;
+    while (!dispatch_core.exists(int'(handle)) && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!dispatch_core.exists(int'(handle))) begin
+      fail($sformatf("header 0x%06h got no dispatch notice", handle));
+      core = 0;
+      thread = 0;
+      return;
+    end
+    core = dispatch_core[int'(handle)];
+    thread = dispatch_thread[int'(handle)];
+  endtask
+
+  function automatic void queue_all_words(input int core, input int thread);
+    int words [$];
+    for (int word = 0; word < WORDS; word++) begin
+      words.push_back(word);
+    end
+    words.shuffle();
+    foreach (words[index]) begin
+      push_read(core, 16 * thread + words[index]);
+    end
+  endfunction
+
+  task automatic wait_reads(input int core, input int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((read_count[core] != 0 || outstanding[core] != 0) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("core %0d reads not answered after %0d cycles", core, limit));
+    end
+  endtask
+
+  task automatic read_all(input int core, input int thread);
+    queue_all_words(core, thread);
+    wait_reads(core);
+  endtask
+
+  // Present an edit notice and wait for it to be accepted.
+  task automatic send_edit(input int core, input int thread, input int offset, input int delta);
+    int accepted;
+    int waited;
+    while (edit_request[core] || core_ed_valid[core]) begin
+      @(posedge clk);
+    end
+    accepted = edits_accepted[core];
+    request_thread[core] = thread;
+    request_offset[core] = offset;
+    request_delta[core] = delta;
+    edit_request[core] = 1'b1;
+    waited = 0;
+    while (edits_accepted[core] == accepted && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 2000) begin
+      fail($sformatf("core %0d edit notice not accepted after 2000 cycles", core));
+    end
+  endtask
+
+  task automatic release_thread(input int core, input int thread);
+    push_release(core, thread);
+    while (thread_busy[core][thread]) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Check that the expander fetched every line of a thread's template.
+  function automatic void expect_template_fetched(input int core, input int thread);
+    if ((thread_template[core][thread] & ~thread_fetched[core][thread]) != 0) begin
+      fail($sformatf("core %0d thread %0d template slots %b not fetched", core, thread,
+                     thread_template[core][thread] & ~thread_fetched[core][thread]));
+    end
+  endfunction
+
+  task automatic read_register_expect(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask = '1);
+    u_ahb.expect_read(addr, value, mask);
+  endtask
+
+  task automatic wait_status_idle();
+    logic [31:0] status;
+    int tries;
+    tries = 0;
+    status = '0;
+    while (!status[0] && tries < 100) begin
+      u_ahb.read(REG_STATUS, status);
+      tries++;
+    end
+    if (!status[0]) begin
+      fail("STATUS.idle not set with dispatch disabled and nothing outstanding");
+    end
+  endtask
+
+  task automatic wait_bist_done(output logic [31:0] status);
+    int tries;
+    tries = 0;
+    status = '0;
+    while (!status[0] && tries < 200) begin
+      wait_cycles(40);
+      u_ahb.read(REG_BIST_STATUS, status);
+      tries++;
+    end
+    if (!status[0]) begin
+      fail("BIST did not finish");
+    end
+  endtask
+
+  // Templates are invalid after BIST and after a clk reset.
+  function automatic void invalidate_templates();
+    for (int class_id = 0; class_id < 64; class_id++) begin
+      template_valid[class_id] = 1'b0;
+    end
+  endfunction
+
+  // After BIST every thread keeps its packet but holds no line and no edit.
+  function automatic void forget_lines();
+    for (int core = 0; core < core_total; core++) begin
+      for (int thread = 0; thread < 8; thread++) begin
+        thread_edit[core][thread] = NO_EDIT;
+        thread_edits[core][thread] = 0;
+        thread_epoch[core][thread] = cycle;
+        thread_demand[core][thread] = '0;
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          line_cycle[core][thread][slot] = -1;
+        end
+      end
+    end
+  endfunction
+
+  // workload
+  task automatic run_workload(input int mode, input int warm, input int length, input string figure);
+    real start_ns;
+    program_workload();
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = mode;
+    progress("traffic started");
+    wait_cycles(warm);
+    window_start = cycle;
+    window_end = cycle + length;
+    start_ns = $realtime;
+    progress($sformatf("steady window from cycle %0d", window_start));
+    wait_cycles(length);
+    add_figure(figure, $sformatf("%0d", window_headers * 1000 / length));
+    add_figure("steady_start_ns", $sformatf("%0.1f", start_ns));
+    add_figure("steady_end_ns", $sformatf("%0.1f", $realtime));
+    progress($sformatf("%0d headers in %0d cycles, header refused in %0d cycles (%0d with a bank at its credit limit), %0.1f threads held on average",
+                       window_headers, length, window_stalls, window_stalls_credit, real'(window_threads) / real'(length)));
+    drain();
+    add_figure("template_lines_per_header", $sformatf("%0.2f", real'(template_lines) / real'(headers_accepted)));
+  endtask
+
+  task automatic test_workload();
+    run_workload(HEADERS_WORKLOAD, 600, 2000, "dispatch_permille");
+  endtask
+
+  task automatic test_aligned();
+    aligned_base = 24'(random_word()) & ~24'h7;
+    run_workload(HEADERS_ALIGNED, 500, 1200, "dispatch_aligned_permille");
+  endtask
+
+  // parse vectors and rules from the reference model
+  task automatic test_parse();
+    string rules_file;
+    string vectors_file;
+    logic [95:0] rule_lines [64];
+    logic [583:0] vector_lines [4096];
+    int file;
+    int count;
+    int disagreements;
+    int first_sequence;
+    int checked;
+
+    rules_file = "tests/cases/rules.hex";
+    vectors_file = "tests/cases/parse_vectors.hex";
+    void'($value$plusargs("rules=%s", rules_file));
+    void'($value$plusargs("vectors=%s", vectors_file));
+    file = $fopen(rules_file, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", rules_file));
+      return;
+    end
+    $fclose(file);
+    file = $fopen(vectors_file, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", vectors_file));
+      return;
+    end
+    $fclose(file);
+    foreach (rule_lines[index]) begin
+      rule_lines[index] = '0;
+    end
+    foreach (vector_lines[index]) begin
+      vector_lines[index] = '1;
+    end
+    $readmemh(rules_file, rule_lines);
+    $readmemh(vectors_file, vector_lines);
+    count = 0;
+    while (count < 4096 && vector_lines[count] !== '1) begin
+      count++;
+    end
+    if (count == 0) begin
+      fail($sformatf("%s holds no vector", vectors_file));
+      return;
+    end
+    progress($sformatf("%0d vectors, writing rules", count));
+
+    // rules in the order of the file
+    for (int rule = 0; rule < 64; rule++) begin
+      if (rule_lines[rule][88]) begin
+        rule_t value;
+        value.valid = 1'b1;
+        value.class_id = rule_lines[rule][85:80];
+        value.value = rule_lines[rule][79:40];
+        value.mask = rule_lines[rule][39:0];
+        write_rule(rule, value);
+      end
+    end
+
+    // vectors, the first 36 spaced so that no partition runs out of credit
+    set_core_mode(MODE_RELEASE);
+    disagreements = 0;
+    first_sequence = int'(headers_accepted);
+    for (int index = 0; index < count; index++) begin
+      logic [583:0] line;
+      parse_result_t own;
+      line = vector_lines[index];
+      own = parse_header(line[583:72]);
+      if (own.l2 != line[71:64] || own.l3 != line[63:56] || own.l4 != line[55:48] || own.key != line[47:8]) begin
+        disagreements++;
+      end
+      queue_header(line[583:72], 24'h40_0000 + 24'(index), 14'(64 + index % 1400),
+                   {1'b1, 1'b0, line[5:0], line[71:64], line[63:56], line[55:48]});
+    end
+    header_gap = 4;
+    while (int'(headers_accepted) < first_sequence + 36 && int'(headers_accepted) < first_sequence + count) begin
+      @(posedge clk);
+    end
+    header_gap = 0;
+    drain(10 * count + 2000);
+    if (disagreements != 0) begin
+      $display("NOTE: the bench's own parser disagrees with %0d of %0d vectors", disagreements, count);
+    end
+    add_figure("parse_vectors", $sformatf("%0d", count));
+
+    // picker order over the spaced headers, partition 0 core 0 first
+    checked = 0;
+    for (int index = 0; index < 36 && index < count; index++) begin
+      int core;
+      int expected_core;
+      core = sequence_core[first_sequence + index];
+      expected_core = 6 * (index % 6) + index / 6;
+      if (core != expected_core || sequence_thread[first_sequence + index] != 0) begin
+        fail($sformatf("header %0d after reset went to core %0d thread %0d, expected core %0d thread 0", index, core,
+                       sequence_thread[first_sequence + index], expected_core));
+      end
+      checked++;
+    end
+    progress($sformatf("picker order checked over %0d headers", checked));
+  endtask
+
+  // edits
+  task automatic test_edits();
+    localparam int CASES = 12;
+    int case_offset [CASES][3];
+    int case_delta [CASES][3];
+    int case_count [CASES];
+    int case_core [CASES];
+    int case_thread [CASES];
+    logic [23:0] case_handle [CASES];
+    logic [255:0] words;
+    int core;
+    int thread;
+    logic [23:0] handle;
+    logic [23:0] reuse_handle;
+    int pending;
+
+    case_count = '{1, 1, 1, 1, 1, 2, 1, 1, 1, 2, 3, 3};
+    case_offset = '{'{40, 0, 0}, '{64, 0, 0}, '{100, 0, 0}, '{14, 0, 0}, '{14, 0, 0}, '{12, 12, 0},
+                    '{0, 0, 0}, '{255, 0, 0}, '{0, 0, 0}, '{12, 60, 0}, '{20, 24, 20}, '{3, 3, 3}};
+    case_delta = '{'{5, 0, 0}, '{32, 0, 0}, '{-7, 0, 0}, '{-32, 0, 0}, '{-40, 0, 0}, '{4, 4, 0},
+                   '{16, 0, 0}, '{8, 0, 0}, '{-256, 0, 0}, '{4, -3, 0}, '{8, -4, -6}, '{1, 1, 1}};
+
+    // every line of the window
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_ZERO, 0, 256);
+    write_template(0, words);
+    set_core_mode(MODE_HOLD);
+
+    // one packet for each case
+    for (int index = 0; index < CASES; index++) begin
+      case_handle[index] = 24'(random_word());
+      queue_header(make_header(KIND_IPV4_TCP), case_handle[index], 14'd1500);
+    end
+    for (int index = 0; index < CASES; index++) begin
+      while (!dispatch_core.exists(int'(case_handle[index]))) begin
+        @(posedge clk);
+      end
+      case_core[index] = dispatch_core[int'(case_handle[index])];
+      case_thread[index] = dispatch_thread[int'(case_handle[index])];
+    end
+    wait_cycles(60);
+    for (int index = 0; index < CASES; index++) begin
+      expect_template_fetched(case_core[index], case_thread[index]);
+      queue_all_words(case_core[index], case_thread[index]);
+    end
+    for (int index = 0; index < CASES; index++) begin
+      wait_reads(case_core[index]);
+    end
+    progress("packets read before the edits");
+
+    // notices of all cases presented together, one round at a time
+    for (int round = 0; round < 3; round++) begin
+      pending = 1;
+      while (pending != 0) begin
+        pending = 0;
+        for (int index = 0; index < CASES; index++) begin
+          core = case_core[index];
+          thread = case_thread[index];
+          if (round < case_count[index] && !edit_request[core] && !core_ed_valid[core] &&
+              thread_edits[core][thread] == round) begin
+            request_thread[core] = thread;
+            request_offset[core] = case_offset[index][round];
+            request_delta[core] = case_delta[index][round];
+            edit_request[core] = 1'b1;
+          end
+          if (round < case_count[index] && thread_edits[core][thread] <= round) begin
+            pending++;
+          end
+        end
+        @(posedge clk);
+      end
+    end
+    progress($sformatf("edit notices accepted, %0d ignored as outside the edit record", notices_refused));
+    if (notices_refused != 1) begin
+      fail($sformatf("bench error: expected exactly one ignored notice, counted %0d", notices_refused));
+    end
+
+    // reads after the notices see the edited window
+    for (int index = 0; index < CASES; index++) begin
+      queue_all_words(case_core[index], case_thread[index]);
+    end
+    for (int index = 0; index < CASES; index++) begin
+      wait_reads(case_core[index]);
+    end
+    if (last_rdata[case_core[5]][case_thread[5]][6][39:32] != packet_byte(case_handle[5], 92)) begin
+      fail("after two +4 notices at 12, window byte 100 is not memory byte 92");
+    end
+    progress("edited windows read back");
+    for (int index = 0; index < CASES; index++) begin
+      release_thread(case_core[index], case_thread[index]);
+    end
+
+    // release during an edit, then the same thread for a new packet
+    enable_only(20, 1);
+    dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+    if (core != 20 || thread != 1) begin
+      fail($sformatf("packet went to core %0d thread %0d with only core 20 thread 1 enabled", core, thread));
+    end
+    wait_cycles(30);
+    send_edit(core, thread, 50, 3);
+    push_release(core, thread);
+    dispatch_header(KIND_IPV6_UDP, core, thread, reuse_handle);
+    read_all(core, thread);
+    progress("thread reused after a release during its edit");
+
+    // edits while the template lines are still in flight
+    release_thread(core, thread);
+    dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+    send_edit(core, thread, 33, 7);
+    send_edit(core, thread, 33, -2);
+    read_all(core, thread);
+    release_thread(core, thread);
+    enable_all_threads();
+    progress("edits with lines in flight done");
+  endtask
+
+  // misses
+  task automatic test_misses();
+    logic [255:0] words;
+    int core;
+    int thread;
+    int hit_core;
+    int hit_thread;
+    int miss_core;
+    int miss_thread;
+    logic [23:0] handle;
+    int miss_cores [6];
+    int miss_threads [6];
+
+    // class 0 fetches the whole window, class 1 (IPv6) only line 0
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_ZERO, 0, 256);
+    write_template(0, words);
+    words = '0;
+    words[31:0] = template_range(1'b1, BASE_ZERO, 0, 32);
+    write_template(1, words);
+    write_rule(0, make_rule(6'd1, {2'd2, 38'h0}, {2'h3, 38'h0}));
+    set_core_mode(MODE_HOLD);
+
+    // demand fetches on six cores at once
+    for (int index = 0; index < 6; index++) begin
+      dispatch_header(KIND_IPV6_UDP, miss_cores[index], miss_threads[index], handle);
+    end
+    wait_cycles(30);
+    for (int index = 0; index < 6; index++) begin
+      expect_template_fetched(miss_cores[index], miss_threads[index]);
+      queue_all_words(miss_cores[index], miss_threads[index]);
+    end
+    for (int index = 0; index < 6; index++) begin
+      wait_reads(miss_cores[index]);
+      if (thread_fetched[miss_cores[index]][miss_threads[index]] != 8'hFF) begin
+        fail($sformatf("core %0d thread %0d: reads of every slot fetched only %b", miss_cores[index],
+                       miss_threads[index], thread_fetched[miss_cores[index]][miss_threads[index]]));
+      end
+      release_thread(miss_cores[index], miss_threads[index]);
+    end
+    progress("demand misses answered");
+
+    // a miss among hits on every cycle
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, (index == 2) ? 32'h0000_0300 : 32'h0);
+    end
+    dispatch_header(KIND_IPV4_TCP, hit_core, hit_thread, handle);
+    dispatch_header(KIND_IPV6_UDP, miss_core, miss_thread, handle);
+    if (hit_core != 9 || miss_core != 9 || hit_thread != 0 || miss_thread != 1) begin
+      fail($sformatf("packets went to core %0d thread %0d and core %0d thread %0d, expected core 9 threads 0 and 1",
+                     hit_core, hit_thread, miss_core, miss_thread));
+    end
+    wait_cycles(60);
+    expect_template_fetched(hit_core, hit_thread);
+    for (int index = 0; index < 160; index++) begin
+      push_read(hit_core, 16 * hit_thread + index % 16);
+      if (index == 10 || index == 60) begin
+        push_read(hit_core, 16 * miss_thread + 10 + index / 30);
+      end
+    end
+    wait_reads(hit_core);
+    release_thread(hit_core, hit_thread);
+    release_thread(miss_core, miss_thread);
+    progress($sformatf("misses among hits answered, %0d hits so far", hits_answered));
+
+    // release with lines in flight, then the thread again with a smaller template
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, (index == 2) ? 32'h0000_0100 : 32'h0);
+    end
+    core_mode[9] = MODE_RELEASE;
+    dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+    core_mode[9] = MODE_HOLD;
+    dispatch_header(KIND_IPV6_UDP, core, thread, handle);
+    read_all(core, thread);
+    release_thread(core, thread);
+    progress("thread reused after a release with lines in flight");
+
+    // repeated edits while lines are in flight
+    dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+    send_edit(core, thread, 0, 32);
+    send_edit(core, thread, 0, 32);
+    send_edit(core, thread, 0, -5);
+    read_all(core, thread);
+    release_thread(core, thread);
+    dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+    send_edit(core, thread, 64, -32);
+    send_edit(core, thread, 64, 32);
+    read_all(core, thread);
+    release_thread(core, thread);
+    progress("repeated edits with lines in flight done");
+
+    // threads that do not exist answer at once and ignore notices
+    if (THREADS < 8) begin
+      dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+      wait_cycles(40);
+      push_read(core, 128 * FLAG_UNDEFINED + 16 * 7 + 3);
+      wait_reads(core);
+      send_edit(core, 7, 10, 4);
+      push_release(core, 7);
+      wait_cycles(4);
+      read_all(core, thread);
+      release_thread(core, thread);
+      progress("threads at and above THREADS checked");
+    end
+
+    // demand traffic on every core
+    enable_all_threads();
+    set_core_mode(MODE_WORKLOAD);
+    extra_reads = 3;
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(800);
+    drain();
+    extra_reads = 0;
+    progress("mixed traffic done");
+  endtask
+
+  // registers
+  task automatic test_ahb();
+    logic [31:0] data;
+    logic error;
+    logic [31:0] count_before;
+    logic [255:0] first_words;
+    logic [255:0] second_words;
+    rule_t rule;
+    int core;
+    int thread;
+    logic [23:0] handle;
+
+    // read-only registers
+    read_register_expect(REG_ID, ID_VALUE);
+    u_ahb.write(REG_ID, 32'h0);
+    read_register_expect(REG_ID, ID_VALUE);
+    read_register_expect(REG_CTRL, 32'h1);
+    read_register_expect(REG_BIST_STATUS, 32'h0);
+    read_register_expect(REG_BIST_FAIL_LO, 32'h0);
+    read_register_expect(REG_BIST_FAIL_HI, 32'h0);
+    for (int macro = 0; macro < 42; macro += 7) begin
+      read_register_expect(reg_bist_addr(macro), 32'h0);
+    end
+    read_register_expect(reg_bist_addr(41), 32'h0);
+    for (int index = 0; index < 9; index++) begin
+      read_register_expect(reg_thread_en(index), (THREADS == 8) ? 32'hFFFF_FFFF : {4{8'((1 << THREADS) - 1)}});
+    end
+    progress("reset values read");
+
+    // unmapped addresses
+    u_ahb.write(12'h030, 32'hFFFF_FFFF);
+    read_register_expect(12'h014, 32'h0);
+    read_register_expect(12'h030, 32'h0);
+    read_register_expect(12'h1A8, 32'h0);
+    read_register_expect(12'h224, 32'h0);
+    read_register_expect(12'h3FC, 32'h0);
+
+    // ERROR responses do nothing
+    u_ahb.raw(1'b1, REG_TMPL_SEL, 3'd0, 32'h5, data, error);
+    if (!error) fail("byte write got no ERROR response");
+    u_ahb.raw(1'b0, REG_ID, 3'd1, 32'h0, data, error);
+    if (!error) fail("halfword read got no ERROR response");
+    u_ahb.raw(1'b1, REG_TMPL_SEL + 12'd2, 3'd2, 32'h5, data, error);
+    if (!error) fail("misaligned write got no ERROR response");
+    u_ahb.raw(1'b0, 12'h3FE, 3'd2, 32'h0, data, error);
+    if (!error) fail("misaligned read of an unmapped address got no ERROR response");
+    read_register_expect(REG_TMPL_SEL, 32'h0);
+    progress("ERROR responses checked");
+
+    // back-to-back transfers
+    u_ahb.list_write[0] = 1'b1;
+    u_ahb.list_addr[0] = REG_TMPL_SEL;
+    u_ahb.list_wdata[0] = 32'h3;
+    u_ahb.list_write[1] = 1'b0;
+    u_ahb.list_addr[1] = REG_TMPL_SEL;
+    u_ahb.list_write[2] = 1'b1;
+    u_ahb.list_addr[2] = REG_TMPL_SEL;
+    u_ahb.list_wdata[2] = 32'h0;
+    u_ahb.list_write[3] = 1'b0;
+    u_ahb.list_addr[3] = REG_ID;
+    u_ahb.list_write[4] = 1'b0;
+    u_ahb.list_addr[4] = REG_TMPL_SEL;
+    u_ahb.list_size = '{default: 3'd2};
+    u_ahb.run_list(5);
+    if (u_ahb.list_rdata[1] != 32'h3 || u_ahb.list_rdata[3] != ID_VALUE || u_ahb.list_rdata[4] != 32'h0) begin
+      fail($sformatf("back-to-back transfers read 0x%08h 0x%08h 0x%08h", u_ahb.list_rdata[1], u_ahb.list_rdata[3],
+                     u_ahb.list_rdata[4]));
+    end
+
+    // rules
+    rule.valid = 1'b0;
+    rule.class_id = 6'h2A;
+    rule.value = 40'hA5_1234_5678;
+    rule.mask = 40'h5A_8765_4321;
+    write_rule(7, rule);
+    read_register_expect(reg_rule(7, 0), 32'h1234_5678);
+    read_register_expect(reg_rule(7, 1), 32'h0000_00A5);
+    read_register_expect(reg_rule(7, 2), 32'h8765_4321);
+    read_register_expect(reg_rule(7, 3), 32'h0000_2A5A);
+    rule = make_rule(6'h3F, 40'hFF_FFFF_FFFF, 40'h00_0000_0001);
+    write_rule(63, rule);
+    read_register_expect(reg_rule(63, 3), 32'h8000_3F00);
+    read_register_expect(reg_rule(63, 0), 32'hFFFF_FFFF);
+    rule = '0;
+    write_rule(63, rule);
+    read_register_expect(reg_rule(63, 3), 32'h0);
+    progress("rule registers checked");
+
+    // templates are held until word 7, and every partition holds them
+    for (int word = 0; word < 8; word++) begin
+      first_words[32*word +: 32] = template_range(1'b1, 2'(word % 4), word * 3 - 10, 17 * word + 5);
+      second_words[32*word +: 32] = template_range(word[0], 2'(3 - word % 4), 100 - word * 7, 300 - word);
+    end
+    write_template(9, first_words);
+    for (int part = 0; part < PARTS; part++) begin
+      u_ahb.write(REG_TMPL_SEL, 32'(part));
+      read_register_expect(reg_template(9, part), first_words[32*part +: 32]);
+      read_register_expect(reg_template(9, 7), first_words[255:224]);
+    end
+    u_ahb.write(REG_TMPL_SEL, 32'h2);
+    for (int word = 0; word < 7; word++) begin
+      u_ahb.write(reg_template(9, word), second_words[32*word +: 32]);
+    end
+    read_register_expect(reg_template(9, 0), first_words[31:0]);
+    read_register_expect(reg_template(9, 6), first_words[223:192]);
+    u_ahb.write(reg_template(9, 7), second_words[255:224]);
+    templates[9] = second_words;
+    for (int word = 0; word < 8; word++) begin
+      read_register_expect(reg_template(9, word), second_words[32*word +: 32]);
+    end
+    u_ahb.write(REG_TMPL_SEL, 32'h0);
+    progress("template registers checked");
+
+    // dispatch_enable, DISPATCH_COUNT and THREAD_EN with traffic
+    set_core_mode(MODE_RELEASE);
+    u_ahb.read(REG_DISPATCH_COUNT, count_before);
+    for (int index = 0; index < 10; index++) begin
+      dispatch_header(random_below(KINDS), core, thread, handle);
+    end
+    read_register_expect(REG_DISPATCH_COUNT, count_before + 10);
+    set_dispatch(1'b0);
+    read_register_expect(REG_CTRL, 32'h0);
+    wait_status_idle();
+    queue_header(make_header(KIND_IPV4_TCP), 24'h12_3456, 14'd100);
+    wait_cycles(100);
+    if (expected.size() != 0 || !hdr_valid) begin
+      fail("header accepted with dispatch_enable 0");
+    end
+    set_dispatch(1'b1);
+    drain();
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, 32'h0404_0404);
+      read_register_expect(reg_thread_en(index), 32'h0404_0404);
+    end
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(200);
+    drain();
+    enable_all_threads();
+    read_register_expect(REG_STATUS, 32'h0, 32'h6);
+    progress("dispatch control and thread enables checked");
+  endtask
+
+  // TAP
+  task automatic test_tap();
+    logic [511:0] data_out;
+    logic [297:0] status;
+    logic [31:0] ahb_status;
+
+    // IDCODE after reset, then each instruction
+    u_tap.expect_idcode("after reset");
+    u_tap.load_ir(u_tap.BYPASS);
+    u_tap.shift_dr(9, 512'h0CD, data_out);
+    if (data_out[8:0] !== {8'hCD, 1'b0}) begin
+      fail($sformatf("BYPASS shifted out %b, expected %b", data_out[8:0], {8'hCD, 1'b0}));
+    end
+    u_tap.load_ir(4'b0101);
+    u_tap.shift_dr(5, 512'h13, data_out);
+    if (data_out[4:0] !== 5'b00110) begin
+      fail($sformatf("unused instruction 0101 shifted out %b, expected 00110", data_out[4:0]));
+    end
+    u_tap.load_ir(u_tap.IDCODE);
+    u_tap.expect_idcode("loaded");
+    progress("IDCODE and BYPASS checked");
+
+    // test mode ignores configuration writes and BIST starts
+    u_tap.load_ir(u_tap.SCAN_MODE);
+    u_tap.shift_dr(4, 512'h5, data_out);
+    if (data_out[3:0] !== 4'b1010) begin
+      fail($sformatf("SCAN_MODE data register shifted out %b, expected 1010", data_out[3:0]));
+    end
+    u_ahb.write(REG_TMPL_SEL, 32'h5);
+    u_ahb.write(reg_rule(20, 0), 32'h1234_5678);
+    u_ahb.write(REG_BIST_CTRL, 32'h1);
+    read_register_expect(REG_TMPL_SEL, 32'h0);
+    read_register_expect(reg_rule(20, 0), 32'h0);
+    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+    u_tap.load_ir(u_tap.IDCODE);
+    u_tap.expect_idcode("after SCAN_MODE");
+    progress("writes and starts ignored in test mode");
+    program_workload();
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(400);
+    drain();
+    progress("traffic after test mode checked");
+
+    // BIST from the TAP
+    set_dispatch(1'b0);
+    wait_status_idle();
+    bist_window = 1;
+    u_tap.request_bist();
+    wait_bist_done(ahb_status);
+    bist_window = 0;
+    invalidate_templates();
+    if (ahb_status[3:0] != 4'b1001) begin
+      fail($sformatf("BIST from the TAP ended with BIST_STATUS 0x%0h, expected done and pass", ahb_status));
+    end
+    u_tap.read_status(status, 46);
+    if (status[3:0] !== 4'b1001 || status[45:4] !== '0) begin
+      fail($sformatf("MBIST_STATUS reads %b flags %h, expected done and pass", status[3:0], status[45:4]));
+    end
+    set_dispatch(1'b1);
+    progress("BIST from the TAP passed");
+  endtask
+
+  // BIST from AHB
+  task automatic test_bist();
+    logic [31:0] status;
+    int core;
+    int thread;
+    int kept_core;
+    int kept_thread;
+    logic [23:0] handle;
+
+    // refused during traffic
+    program_workload();
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(300);
+    u_ahb.write(REG_BIST_CTRL, 32'h1);
+    read_register_expect(REG_BIST_STATUS, 32'h4, 32'h7);
+    u_ahb.write(REG_BIST_STATUS, 32'h4);
+    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+    u_tap.request_bist();
+    read_register_expect(REG_BIST_STATUS, 32'h4, 32'h7);
+    u_ahb.write(REG_BIST_STATUS, 32'h4);
+    wait_cycles(100);
+    drain();
+    progress("starts during traffic refused");
+
+    // a run with one thread holding an edited packet, and a second start
+    set_core_mode(MODE_HOLD);
+    dispatch_header(KIND_IPV4_TCP, kept_core, kept_thread, handle);
+    send_edit(kept_core, kept_thread, 30, 6);
+    read_all(kept_core, kept_thread);
+    set_dispatch(1'b0);
+    wait_status_idle();
+    bist_window = 1;
+    u_ahb.write(REG_BIST_CTRL, 32'h1);
+    u_ahb.write(REG_BIST_CTRL, 32'h1);
+    read_register_expect(REG_BIST_STATUS, 32'h6, 32'h6);
+    read_register_expect(REG_STATUS, 32'h4, 32'h4);
+    wait_bist_done(status);
+    bist_window = 0;
+    invalidate_templates();
+    forget_lines();
+    if (status[3:0] != 4'b1101) begin
+      fail($sformatf("BIST_STATUS 0x%0h after a run with a second start, expected done, refused and pass", status));
+    end
+    read_register_expect(REG_BIST_FAIL_LO, 32'h0);
+    read_register_expect(REG_BIST_FAIL_HI, 32'h0);
+    u_ahb.write(REG_BIST_STATUS, 32'h4);
+    read_register_expect(REG_BIST_STATUS, 32'h9, 32'hF);
+    progress("BIST passed on all macros");
+
+    // the kept thread reads its packet without the edit
+    read_all(kept_core, kept_thread);
+    release_thread(kept_core, kept_thread);
+    progress("thread kept through BIST reads its unedited packet");
+
+    // templates are invalid until written again
+    set_dispatch(1'b1);
+    set_core_mode(MODE_HOLD);
+    dispatch_header(KIND_VLAN_IPV4_UDP, core, thread, handle);
+    wait_cycles(60);
+    if (thread_fetched[core][thread] != 0) begin
+      fail("a dispatch after BIST fetched lines before its template was written again");
+    end
+    push_read(core, 16 * thread + 5);
+    wait_reads(core);
+    release_thread(core, thread);
+    program_workload();
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(300);
+    progress("traffic after BIST checked");
+  endtask
+
+  // BIST with a stuck bit in every macro of one partition
+  task automatic test_bist_fault();
+    string selected;
+    int part;
+    int stuck_addr;
+    logic [31:0] status;
+    logic [63:0] expected_flags;
+    logic [63:0] flags;
+    logic [297:0] tap_status;
+
+    selected = "";
+    stuck_addr = 0;
+    void'($value$plusargs("stuck_macro=%s", selected));
+    void'($value$plusargs("stuck_addr=%d", stuck_addr));
+    part = -1;
+    for (int index = 0; index < selected.len(); index++) begin
+      if (selected.getc(index) >= "0" && selected.getc(index) <= "5") begin
+        part = selected.getc(index) - "0";
+      end
+    end
+    if (part < 0) begin
+      fail("+stuck_macro must name a partition, for example u_cluster_2");
+      return;
+    end
+    expected_flags = '0;
+    for (int macro = 0; macro < 7; macro++) begin
+      expected_flags[7 * part + macro] = 1'b1;
+    end
+
+    // start from the TAP
+    set_dispatch(1'b0);
+    wait_status_idle();
+    bist_window = 1;
+    u_tap.request_bist();
+    wait_bist_done(status);
+    bist_window = 0;
+    if (status[3:0] != 4'b0001) begin
+      fail($sformatf("BIST_STATUS 0x%0h with a stuck bit, expected done without pass", status));
+    end
+
+    // flags and addresses on AHB
+    u_ahb.read(REG_BIST_FAIL_LO, flags[31:0]);
+    u_ahb.read(REG_BIST_FAIL_HI, flags[63:32]);
+    if (flags[41:0] != expected_flags[41:0] || flags[63:42] != 0) begin
+      fail($sformatf("BIST fail flags 0x%011h, expected 0x%011h", flags[41:0], expected_flags[41:0]));
+    end
+    for (int macro = 7 * part; macro < 7 * part + 7; macro++) begin
+      read_register_expect(reg_bist_addr(macro), 32'(stuck_addr));
+    end
+    progress("fail flags and addresses read on AHB");
+
+    // the same on the TAP
+    u_tap.read_status(tap_status, 46 + 6 * (7 * part + 7));
+    if (tap_status[3:0] !== 4'b0001 || tap_status[45:4] !== expected_flags[41:0]) begin
+      fail($sformatf("MBIST_STATUS reads %b flags 0x%011h, expected 0001 and 0x%011h", tap_status[3:0],
+                     tap_status[45:4], expected_flags[41:0]));
+    end
+    for (int macro = 7 * part; macro < 7 * part + 7; macro++) begin
+      if (tap_status[46 + 6 * macro +: 6] !== 6'(stuck_addr)) begin
+        fail($sformatf("MBIST_STATUS gives macro %0d first failing address %0d, expected %0d", macro,
+                       tap_status[46 + 6 * macro +: 6], stuck_addr));
+      end
+    end
+    add_figure("bist_failing_macros", $sformatf("%0d", count_ones(flags)));
+    progress("fail flags and addresses read on the TAP");
+  endtask
+
+  // clk reset in mid-traffic
+  task automatic test_reset_clk();
+    logic [31:0] data;
+    int limit;
+    bit ahb_done;
+
+    program_workload();
+    u_ahb.write(REG_TMPL_SEL, 32'h3);
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(500);
+    while (u_memory.busy_banks() < 6) begin
+      @(posedge clk);
+    end
+    progress($sformatf("rst_n pulsed with %0d banks holding requests", u_memory.busy_banks()));
+
+    // pulse rst_n between edges, with an AHB access waiting on it
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    ahb_done = 0;
+    fork
+      begin
+        wait_cycles(3);
+        u_ahb.write(reg_rule(3, 0), 32'hCAFE_F00D);
+        u_ahb.read(REG_TMPL_SEL, data);
+        ahb_done = 1;
+      end
+    join_none
+    wait_cycles(16);
+    for (int core = 0; core < core_total; core += 7) begin
+      push_read(core, 128 * (FLAG_UNDEFINED + FLAG_PROBE));
+    end
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+
+    // first accesses after the quiet window
+    limit = QUIET_MAX;
+    wait_cycles(limit + 2);
+    if (first_header_after_reset < 0 || first_header_after_reset > reset_rise_cycle + limit) begin
+      fail($sformatf("first header after the reset accepted %0d cycles after rst_n rose",
+                     first_header_after_reset - reset_rise_cycle));
+    end
+    for (int core = 0; core < core_total; core += 7) begin
+      if (probe_accept_cycle[core] < 0 || probe_accept_cycle[core] > reset_rise_cycle + limit) begin
+        fail($sformatf("core %0d read not accepted in the first cycle after the quiet window", core));
+      end
+    end
+    add_figure("first_header_after_rise", $sformatf("%0d", first_header_after_reset - reset_rise_cycle));
+    while (!ahb_done) begin
+      @(posedge clk);
+    end
+    if (data != 32'h0) begin
+      fail($sformatf("TMPL_SEL read during the clk reset returned 0x%08h, expected the reset value", data));
+    end
+    read_register_expect(reg_rule(3, 0), 32'hCAFE_F00D);
+    progress("accesses after the reset checked");
+
+    // traffic with invalid templates, then with the templates written again
+    wait_cycles(300);
+    drain();
+    program_workload();
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(600);
+    progress("traffic after the reset checked");
+  endtask
+
+  // hresetn in mid-transfer
+  task automatic test_reset_hclk();
+    logic [31:0] data;
+    int accepted_before;
+    bit write_started;
+
+    program_workload();
+    u_ahb.write(reg_rule(10, 0), 32'h1234_5678);
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(300);
+
+    // reset the bus while a write waits in its data phase
+    write_started = 0;
+    fork
+      begin
+        write_started = 1;
+        u_ahb.write(reg_rule(10, 0), 32'h5A5A_A5A5);
+      end
+    join_none
+    while (!(u_ahb.busy && ahb_hsel === 1'b0 && ahb_hreadyout === 1'b0)) begin
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    #0.7;
+    hresetn = 1'b0;
+    accepted_before = int'(headers_accepted);
+    repeat (4) @(posedge hclk);
+    while (u_ahb.busy) begin
+      @(posedge hclk);
+    end
+    @(posedge hclk);
+    #(u_ahb.DRIVE_DELAY);
+    hresetn = 1'b1;
+    u_ahb.read_now(REG_ID, data);
+    if (data != ID_VALUE) begin
+      fail($sformatf("ID read in the first cycle after hresetn gave 0x%08h", data));
+    end
+    if (int'(headers_accepted) == accepted_before) begin
+      fail("no header accepted while hresetn was low");
+    end
+    u_ahb.read(reg_rule(10, 0), data);
+    if (data != 32'h1234_5678 && data != 32'h5A5A_A5A5) begin
+      fail($sformatf("write cut by hresetn left 0x%08h", data));
+    end
+    add_figure("write_cut_by_reset_done", (data == 32'h5A5A_A5A5) ? "1" : "0");
+    progress("accesses after the bus reset checked");
+    wait_cycles(300);
+  endtask
+
+  // trst_n in mid-shift
+  task automatic test_reset_tck();
+    logic [511:0] data_out;
+    logic [3:0] captured;
+    int accepted_before;
+
+    program_workload();
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(100);
+
+    // in an instruction scan, with traffic
+    accepted_before = int'(headers_accepted);
+    u_tap.shift_ir(u_tap.SCAN_MODE, captured, 2);
+    pulse_trst();
+    u_tap.expect_idcode("in the first cycle after trst_n");
+    progress("trst_n in an instruction scan checked");
+
+    // in a data scan, with traffic
+    u_tap.load_ir(u_tap.MBIST_STATUS);
+    u_tap.shift_dr(298, '0, data_out, 30);
+    pulse_trst();
+    u_tap.expect_idcode("in the first cycle after trst_n");
+    if (int'(headers_accepted) == accepted_before) begin
+      fail("no header accepted while the TAP was reset");
+    end
+    progress("trst_n in a data scan checked");
+
+    // in test mode, which the reset ends, so that traffic runs again
+    drain();
+    u_tap.load_ir(u_tap.SCAN_MODE);
+    u_tap.shift_dr(40, '0, data_out, 20);
+    pulse_trst();
+    u_tap.expect_idcode("in the first cycle after trst_n");
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(300);
+    u_ahb.write(reg_rule(12, 0), 32'h0BAD_CAFE);
+    read_register_expect(reg_rule(12, 0), 32'h0BAD_CAFE);
+    progress("traffic and configuration writes after test mode checked");
+  endtask
+
+  // Pulse trst_n in the low phase of tck. TMS is already low when trst_n
+  // rises, so the first rising edge after the reset moves the TAP to
+  // Run-Test/Idle.
+  task automatic pulse_trst();
+    @(negedge tck);
+    #3.0;
+    trst_n = 1'b0;
+    @(negedge tck);
+    u_tap.set_tms(1'b0);
+    #3.0;
+    trst_n = 1'b1;
+  endtask
