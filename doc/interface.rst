@@ -65,13 +65,17 @@ A reset of one domain clears only that domain. Its effect on the others:
   and every bank return is discarded. The reset reaches each partition
   through the spine registers, so its core ports stop accepting within 6
   cycles of the assertion, and whatever they accepted meanwhile is dropped.
+  Read data and dispatch notices that leave a partition in those cycles
+  belong to transfers from before the reset, and the core must ignore them.
   They accept again within the same 16 to 24 cycles after the release. Bank
   requests stop within 3 cycles of the assertion, and the first request
   after the reset comes after the window. An AHB transfer
   that meets a clk reset waits (``ahb_hreadyout`` low) and completes once the
   clk domain has left reset. A write that was waiting is then performed, and
   a read returns the reset value.
-* ``hresetn`` alone: the AHB interface returns to idle with
+* ``hresetn`` alone: ``hresetn`` is released on an ``hclk`` edge, as the AMBA
+  AHB protocol requires, and a transfer may start in the first cycle after
+  the release. The AHB interface returns to idle with
   ``ahb_hreadyout`` high. A transfer that had already been handed to the clk
   domain is completed there or not at all, never in part, and its response
   is lost. The clk domain keeps running.
@@ -306,6 +310,9 @@ miss, so the core tells them apart by tag.
   in the quiet window, while BIST runs, and while the core's four miss
   entries are all taken, where a read accepted in the previous cycle counts
   as taking one.
+* A line that a bank port returns is present in its buffer no more than 32
+  cycles later while the bank ports carry no more than the planned load
+  (half a line per bank per cycle).
 * A read of a line that is not yet present (a miss) waits for the line and
   is then answered. The order among misses, and between misses and hits, is
   free. When a waiting read's line arrives, ready drops for one cycle so that
@@ -498,13 +505,14 @@ Registers
    * - 0x008
      - STATUS
      - RO
-     - 0
+     - 
      - [0] idle, [1] quiet window, [2] BIST running
    * - 0x00C
      - TMPL_SEL
      - RW
      - 0
-     - [2:0] partition whose templates are read (6 and 7 read as 0)
+     - [2:0] partition whose templates are read (with 6 and 7, template
+       reads return 0)
    * - 0x010
      - DISPATCH_COUNT
      - RO
@@ -671,6 +679,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
 
 Scan
 ----
+
+Test mode is for the tester alone. While it is on, the core, header and bank
+ports carry no defined traffic.
 
 .. list-table::
    :header-rows: 1
