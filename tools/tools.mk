@@ -19,6 +19,10 @@ LAYOUT_VERSION = $(shell laypnr --version 2>&1)
 SIM := poppy sim --threads $(SIM_THREADS)
 SIM_VERILATE := poppy verilate
 SIM_VERSION = $(shell poppy --version 2>&1)
+# Netlists run on the kit's cell models with their specify blocks off, and
+# SIM_TOP comes before the name of the bench's top module
+SIM_NETLIST := $(SIM) -nospecify
+SIM_TOP := --top
 
 # Equivalence. A job file takes the thread count as its key 'threads'.
 EQUIV := eqcheck
