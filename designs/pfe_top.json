@@ -100,7 +100,7 @@
       "+test=ahb",
       "+test=tap",
       "+test=bist",
-      "+test=bist_fault +stuck_macro=u_cluster_2 +stuck_addr=37 +stuck_bit=77 +stuck_value=0",
+      "+test=bist_fault +stuck_macro=gpart2ucluster +stuck_addr=37 +stuck_bit=77 +stuck_value=0",
       "+test=reset_clk",
       "+test=reset_hclk",
       "+test=reset_tck"

@@ -16,14 +16,21 @@ module pfe_tb;
   localparam int QUIET_CYCLES = pfe_pkg::QUIET_CYCLES;
 
   // A clk reset window lasts from rst_n falling until 16 to 24 cycles after
-  // it rises, and bank requests stop within 3 cycles of its assertion.
+  // it rises. Bank requests stop within 3 cycles of the assertion and core
+  // ports within 6, and the partitions' outputs in those 6 cycles are
+  // ignored. The first edge that sees rst_n change is cycle 0 of these
+  // counts, since rst_n may change anywhere between edges.
   localparam int QUIET_MAX = 24;
   localparam int REQUEST_STOP = 3;
+  localparam int CORE_STOP = 6;
 
   // The bench cannot see the local buffers, so it takes a read as a hit when
   // its line reached the bank port this many cycles before the read was
-  // first presented, with no edit or release of the thread since.
-  localparam int HIT_AGE = 10;
+  // first presented, with no edit or release of the thread since, and the
+  // banks returned no more than PLANNED_LOAD lines in the first HIT_AGE
+  // cycles after it.
+  localparam int HIT_AGE = 32;
+  localparam int PLANNED_LOAD = BANKS * HIT_AGE / 2;
   localparam int HIT_LATENCY = 6;
   localparam int HIT_ACCEPT_LATENCY = 5;
   localparam int MISS_ENTRIES = 4;
@@ -203,15 +210,22 @@ module pfe_tb;
   int low_now;
   int high_now;
   logic no_transfer;
+  logic core_draining;
   logic no_request;
   logic exempt;
   logic checks_on = 1'b0;
+  logic scan_window = 1'b0;
+  logic port_checks;
 
   assign low_now = rst_n ? 0 : reset_low_count + 1;
   assign high_now = rst_n ? reset_high_count + 1 : 0;
-  assign no_transfer = !rst_n || high_now <= QUIET_CYCLES;
-  assign no_request = (!rst_n && low_now > REQUEST_STOP) || (rst_n && high_now <= QUIET_CYCLES);
-  assign exempt = !rst_n || high_now <= QUIET_MAX;
+  assign no_transfer = !rst_n || high_now - 1 < QUIET_CYCLES;
+  assign core_draining = !rst_n && low_now - 1 <= CORE_STOP;
+  assign no_request = (!rst_n && low_now - 1 > REQUEST_STOP) || (rst_n && high_now - 1 < QUIET_CYCLES);
+  assign exempt = !rst_n || high_now - 1 <= QUIET_MAX;
+
+  // Core, header and bank ports carry no defined traffic in test mode
+  assign port_checks = checks_on && !scan_window;
 
   // models
   int ret_issue [BANKS];
@@ -220,7 +234,7 @@ module pfe_tb;
     .clk              (clk),
     .cycle            (cycle),
     .in_reset         (!rst_n),
-    .check_enable     (checks_on),
+    .check_enable     (port_checks),
     .bank_req_valid   (bank_req_valid),
     .bank_req_addr    (bank_req_addr),
     .bank_req_tag     (bank_req_tag),
@@ -285,6 +299,7 @@ module pfe_tb;
     logic [7:0]  l3;
     logic [7:0]  l4;
     int          sequence_number;
+    int          accept_cycle;
   } dispatch_t;
 
   dispatch_t expected [int];
@@ -308,12 +323,26 @@ module pfe_tb;
   int           thread_read_at  [CORES][8];
   int           thread_reads    [CORES][8];
   int           line_cycle      [CORES][8][SLOTS];
+  bit           line_load_ok    [CORES][8][SLOTS];
   logic [127:0] last_rdata      [CORES][8][WORDS];
+
+  // bank load over the last HIT_AGE cycles, and lines waiting for theirs
+  localparam int ARRIVALS = 512;
+  int load_ring [HIT_AGE] = '{default: 0};
+  int load_total = 0;
+  int arrival_line [ARRIVALS];
+  int arrival_cycle [ARRIVALS];
+  int arrival_head = 0;
+  int arrival_count = 0;
 
   // core behaviour
   int core_mode [CORES];
   int extra_reads = 0;
   int read_limit = 12;
+
+  // Share of workload threads that start reading HIT_AGE cycles late, so
+  // that their reads are judged as hits. The throughput runs keep none.
+  int late_read_percent = 0;
 
   // read port
   // Per-core FIFOs are fixed rings, because pop_front on an element of an
@@ -350,6 +379,8 @@ module pfe_tb;
   int           read_edits     [CORES][READ_TAGS];
   int           read_releases  [CORES][READ_TAGS];
   logic [127:0] read_expected  [CORES][READ_TAGS];
+  // acceptance cycle of each read that the last clk reset dropped, else -1
+  int           dropped_accept [CORES][READ_TAGS];
 
   localparam int FLAG_UNDEFINED = 1;
   localparam int FLAG_PROBE = 2;
@@ -370,6 +401,7 @@ module pfe_tb;
   // figures
   int unsigned reads_answered = 0;
   int unsigned hits_answered = 0;
+  int unsigned hits_over_load = 0;
   int hit_latency_max = 0;
   int return_to_data_min = 1000000;
   int return_to_data_max = 0;
@@ -378,8 +410,11 @@ module pfe_tb;
   int unsigned notices_refused = 0;
   int unsigned idle_thread_requests = 0;
   int probe_accept_cycle [CORES];
+  int edit_probe_cycle [CORES];
+  int unsigned transfers_dropped = 0;
   int ready_return [CORES];
   int reset_rise_cycle = 0;
+  int reset_fall_cycle = 0;
   bit bist_window = 0;
   int window_start = -1;
   int window_end = -1;
@@ -389,9 +424,16 @@ module pfe_tb;
   longint unsigned window_threads = 0;
   int threads_held = 0;
   int unsigned template_lines = 0;
-  int watchdog_cycles = 40000;
+  int watchdog_cycles = 20000;
   int trace_core = -1;
   string test_name = "workload";
+
+  // Per steady cycle in which a header waits: free threads, and headers
+  // accepted but not yet notified, by partition
+  localparam int WINDOW_MAX = 4096;
+  bit window_stalled [WINDOW_MAX];
+  int stall_free [WINDOW_MAX][PARTS];
+  int stall_in_flight [WINDOW_MAX][PARTS];
 
   // initial state of the bench
   initial begin
@@ -416,6 +458,7 @@ module pfe_tb;
       core_mode[core] = MODE_WORKLOAD;
       last_sequence[core] = -1;
       probe_accept_cycle[core] = -1;
+      edit_probe_cycle[core] = -1;
       ready_return[core] = -1;
       edits_accepted[core] = 0;
       for (int thread = 0; thread < 8; thread++) begin
@@ -448,9 +491,20 @@ module pfe_tb;
         #(hclk_phase_ns);
         forever #1.0 hclk = ~hclk;
       end
+      // The TAP driver may lengthen a low phase of tck to place an update
+      // edge at a chosen time.
       begin
         #(tck_phase_ns);
-        forever #10.0 tck = ~tck;
+        forever begin
+          #10.0;
+          if (u_tap.stretch_ns > 0.0) begin
+            #(u_tap.stretch_ns);
+            u_tap.stretch_ns = 0.0;
+          end
+          tck = 1'b1;
+          #10.0;
+          tck = 1'b0;
+        end
       end
     join_none
   end

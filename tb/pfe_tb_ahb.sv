@@ -39,6 +39,9 @@ module pfe_tb_ahb (
   bit aborted = 0;
   int unsigned max_waits = 0;
 
+  // time of the edge that sampled the first address phase of a list
+  real address_ns = 0.0;
+
   initial begin
     hsel = 1'b0;
     haddr = '0;
@@ -98,6 +101,9 @@ module pfe_tb_ahb (
         return;
       end
       if (hreadyout) begin
+        if (in_data < 0) begin
+          address_ns = $realtime;
+        end
         if (in_data >= 0) begin
           list_rdata[in_data] = hrdata;
           list_error[in_data] = hresp;

@@ -42,6 +42,7 @@
       edit_delta[core] = 0;
       edit_request[core] = 1'b0;
       for (int tag = 0; tag < READ_TAGS; tag++) begin
+        dropped_accept[core][tag] = read_valid[core][tag] ? read_accept[core][tag] : -1;
         read_valid[core][tag] = 1'b0;
         read_thread[core][tag] = 0;
         read_addr[core][tag] = 0;
@@ -226,14 +227,15 @@
       int handle;
       handle = int'(hdr_handle);
       parse = parse_header(hdr_data);
-      if (checks_on && no_transfer) begin
+      if (port_checks && no_transfer) begin
         fail($sformatf("header accepted %s", reset_phase()));
       end
-      if (checks_on && !dispatch_enable) begin
+      if (port_checks && !dispatch_enable) begin
         fail($sformatf("header 0x%06h accepted while dispatch_enable is 0", handle));
       end
       entry.length = hdr_length;
       entry.sequence_number = int'(headers_accepted);
+      entry.accept_cycle = cycle;
       if (presented_expect[31]) begin
         entry.class_id = presented_expect[29:24];
         entry.l2 = presented_expect[23:16];
@@ -296,17 +298,18 @@
     l2 = core_ds_l2[8*core +: 8];
     l3 = core_ds_l3[8*core +: 8];
     l4 = core_ds_l4[8*core +: 8];
-    if ($isunknown({core_ds_thread[3*core +: 3], core_ds_handle[24*core +: 24], core_ds_length[14*core +: 14],
-                    class_id, l2, l3, l4})) begin
-      fail($sformatf("core %0d dispatch notice has unknown fields", core));
-      return;
-    end
-    if (!rst_n) begin
+    if (core_draining) begin
       outputs_in_reset++;
       return;
     end
     if (no_transfer) begin
       fail($sformatf("core %0d dispatch notice %s", core, reset_phase()));
+      return;
+    end
+    if ($isunknown({core_ds_thread[3*core +: 3], core_ds_handle[24*core +: 24], core_ds_length[14*core +: 14],
+                    class_id, l2, l3, l4})) begin
+      fail($sformatf("core %0d dispatch notice has unknown fields", core));
+      return;
     end
     if (!expected.exists(handle)) begin
       fail($sformatf("core %0d dispatch notice for handle 0x%06h, which was not accepted or was already dispatched",
@@ -338,6 +341,7 @@
     end
     sequence_core[entry.sequence_number] = core;
     sequence_thread[entry.sequence_number] = thread;
+    note_in_flight(core / 6, entry.accept_cycle);
 
     // start the thread's packet
     thread_busy[core][thread] = 1'b1;
@@ -354,7 +358,12 @@
     thread_reads[core][thread] = 0;
     thread_read_at[core][thread] = -1;
     case (core_mode[core])
-      MODE_WORKLOAD: thread_read_at[core][thread] = cycle + random_range(10, 40);
+      MODE_WORKLOAD: begin
+        thread_read_at[core][thread] = cycle + random_range(10, 40);
+        if (late_read_percent > 0 && random_below(100) < late_read_percent) begin
+          thread_read_at[core][thread] += HIT_AGE;
+        end
+      end
       MODE_RELEASE: push_release(core, thread);
       default: begin
       end
@@ -384,15 +393,60 @@
     thread_reads[core][thread] += words.size();
   endfunction
 
+  // Count the returns over the last HIT_AGE cycles, then settle the load of
+  // the lines that arrived HIT_AGE - 1 cycles ago.
+  function automatic void track_load();
+    int returns;
+    returns = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      returns += int'(bank_ret_valid[bank] === 1'b1);
+    end
+    load_total -= load_ring[cycle % HIT_AGE];
+    load_ring[cycle % HIT_AGE] = returns;
+    load_total += returns;
+    while (arrival_count != 0 && arrival_cycle[arrival_head] + HIT_AGE - 1 <= cycle) begin
+      int core;
+      int thread;
+      int slot;
+      core = arrival_line[arrival_head] / 64;
+      thread = (arrival_line[arrival_head] / 8) % 8;
+      slot = arrival_line[arrival_head] % 8;
+      if (line_cycle[core][thread][slot] == arrival_cycle[arrival_head]) begin
+        line_load_ok[core][thread][slot] = load_total <= PLANNED_LOAD;
+      end
+      arrival_head = (arrival_head + 1) % ARRIVALS;
+      arrival_count--;
+    end
+  endfunction
+
+  function automatic void note_arrival(input int core, input int thread, input int slot);
+    line_cycle[core][thread][slot] = cycle;
+    line_load_ok[core][thread][slot] = 1'b0;
+    if (arrival_count == ARRIVALS) begin
+      fail("bench error: arrival ring full");
+      return;
+    end
+    arrival_line[(arrival_head + arrival_count) % ARRIVALS] = 64 * core + 8 * thread + slot;
+    arrival_cycle[(arrival_head + arrival_count) % ARRIVALS] = cycle;
+    arrival_count++;
+  endfunction
+
   // bank requests and returns
   task automatic monitor_banks();
+    track_load();
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [14:0] tag;
       int core;
       int thread;
       int index;
-      if (checks_on && bank_req_valid[bank] === 1'b1) begin
-          tag = bank_req_tag[15*bank +: 15];
+
+      // Requests stop 3 cycles into a reset. Those before then may carry
+      // any tag, since they come from the state that the reset clears.
+      if (port_checks && bank_req_valid[bank] === 1'b1 && no_request) begin
+        fail($sformatf("bank %0d request %s", bank, reset_phase()));
+      end
+      if (port_checks && rst_n && bank_req_valid[bank] === 1'b1) begin
+        tag = bank_req_tag[15*bank +: 15];
         core = 6 * int'(tag[14:12]) + int'(tag[10:8]);
         thread = int'(tag[7:5]);
         index = int'(tag[4:1]);
@@ -432,7 +486,7 @@
         if (!tag[11] && tag[14:12] < 3'd6 && tag[10:8] < 3'd6 && index < SLOTS && thread_busy[core][thread] &&
             ret_issue[bank] >= thread_epoch[core][thread] &&
             (thread_edits[core][thread] != 0 || ret_addr[bank] == thread_handle[core][thread] + 24'(index))) begin
-          line_cycle[core][thread][index] = cycle;
+          note_arrival(core, thread, index);
         end
       end
     end
@@ -445,10 +499,16 @@
     int slot;
     int tag;
 
-    // read data, except answers to reads that a clk reset dropped
-    if (checks_on && core_rd_rvalid[core] === 1'b1 && !rst_n) begin
+    // read data, except what leaves the partition as a reset reaches it
+    if (port_checks && core_rd_rvalid[core] === 1'b1 && core_draining) begin
       outputs_in_reset++;
-    end else if (checks_on && core_rd_rvalid[core] === 1'b1) begin
+    end else if (port_checks && core_rd_rvalid[core] === 1'b1 && no_transfer) begin
+      tag = int'(core_rd_rtag[4*core +: 4]);
+      fail($sformatf("core %0d read data with tag %0d %s (%s)", core, tag, reset_phase(),
+                     (dropped_accept[core][tag] < 0) ? "no read with that tag was dropped" :
+                     $sformatf("accepted at cycle %0d, rst_n first seen low at cycle %0d",
+                               dropped_accept[core][tag], reset_fall_cycle)));
+    end else if (port_checks && core_rd_rvalid[core] === 1'b1) begin
       tag = int'(core_rd_rtag[4*core +: 4]);
       if ($isunknown(core_rd_rtag[4*core +: 4])) begin
         fail($sformatf("core %0d read data with unknown tag", core));
@@ -457,16 +517,22 @@
       end else begin
         finish_read(core, tag);
       end
-    end else if (checks_on && !exempt && core_rd_rvalid[core] !== 1'b0) begin
+    end else if (port_checks && !exempt && core_rd_rvalid[core] !== 1'b0) begin
       fail($sformatf("core %0d core_rd_rvalid is unknown", core));
     end
 
-    // request accepted
+    // Drop a read that the port takes as the reset reaches the partition,
+    // and keep the read presented.
     accepted = core_rd_valid[core] && core_rd_ready[core] === 1'b1;
-    if (accepted && checks_on && no_transfer) begin
+    if (accepted && port_checks && core_draining) begin
+      transfers_dropped++;
+      dropped_accept[core][present_tag[core]] = cycle;
+      accepted = 1'b0;
+    end else if (accepted && port_checks && no_transfer) begin
       fail($sformatf("core %0d read accepted %s", core, reset_phase()));
       tag_busy[core][present_tag[core]] = 1'b0;
       core_rd_valid[core] <= 1'b0;
+      probe_accept_cycle[core] = cycle;
       accepted = 1'b0;
     end
     if (accepted) begin
@@ -481,7 +547,7 @@
       read_thread[core][tag] = thread;
       read_addr[core][tag] = present_addr[core];
       read_accept[core][tag] = cycle;
-      read_present[core][tag] = present_cycle[core];
+      read_present[core][tag] = present_flags[core][1] ? cycle : present_cycle[core];
       read_flags[core][tag] = present_flags[core];
       read_edits[core][tag] = thread_edits[core][thread];
       read_releases[core][tag] = thread_releases[core][thread];
@@ -489,6 +555,10 @@
       read_hit[core][tag] = !present_flags[core][0] && thread_busy[core][thread] &&
                             line_cycle[core][thread][slot] >= 0 &&
                             line_cycle[core][thread][slot] + HIT_AGE <= present_cycle[core];
+      if (read_hit[core][tag] && !line_load_ok[core][thread][slot]) begin
+        read_hit[core][tag] = 1'b0;
+        hits_over_load++;
+      end
       read_expected[core][tag] = window_word(thread_handle[core][thread], thread_edit[core][thread],
                                              present_addr[core]);
       outstanding[core]++;
@@ -503,10 +573,10 @@
       ready_return[core] = cycle - reset_rise_cycle;
     end
     if (core_rd_ready[core] !== 1'b1) begin
-      if (checks_on && !exempt && !bist_window && ready_low[core]) begin
+      if (port_checks && !exempt && !bist_window && ready_low[core]) begin
         note_ready_low(core);
       end
-      if (checks_on && !exempt && core_rd_ready[core] !== 1'b0) begin
+      if (port_checks && !exempt && core_rd_ready[core] !== 1'b0) begin
         fail($sformatf("core %0d core_rd_ready is unknown", core));
       end
       ready_low[core] = 1'b1;
@@ -516,7 +586,7 @@
 
     // present the next read
     if ((accepted || !core_rd_valid[core]) && read_count[core] != 0 && outstanding[core] < read_limit &&
-        (!no_transfer || read_ring[core][read_head[core]] / 128 == FLAG_UNDEFINED + FLAG_PROBE)) begin
+        !no_transfer) begin
       int entry;
       entry = pop_read(core);
       tag = -1;
@@ -672,12 +742,25 @@
 
   // edit notices
   task automatic monitor_edits(input int core);
+    if (core_ed_valid[core] && core_ed_ready[core] === 1'b1 && port_checks && core_draining) begin
+      transfers_dropped++;
+      return;
+    end
     if (core_ed_valid[core] && core_ed_ready[core] === 1'b1) begin
       int thread;
       edit_record_t record;
       thread = edit_thread[core];
-      if (checks_on && no_transfer) begin
+      core_ed_valid[core] <= 1'b0;
+      edit_probe_cycle[core] = cycle;
+      if (port_checks && no_transfer) begin
         fail($sformatf("core %0d edit notice accepted %s", core, reset_phase()));
+        return;
+      end
+
+      // Notices for threads that do not exist are ignored.
+      edits_accepted[core]++;
+      if (thread >= THREADS) begin
+        return;
       end
       if (compose_edit(thread_edit[core][thread], edit_offset[core], edit_delta[core], record)) begin
         thread_edit[core][thread] = record;
@@ -689,11 +772,9 @@
       for (int slot = 0; slot < SLOTS; slot++) begin
         line_cycle[core][thread][slot] = -1;
       end
-      edits_accepted[core]++;
-      core_ed_valid[core] <= 1'b0;
     end else if (core_ed_valid[core]) begin
       return;
-    end else if (checks_on && !exempt && core_ed_ready[core] !== 1'b1 && core_ed_ready[core] !== 1'b0) begin
+    end else if (port_checks && !exempt && core_ed_ready[core] !== 1'b1 && core_ed_ready[core] !== 1'b0) begin
       fail($sformatf("core %0d core_ed_ready is unknown", core));
     end
 
@@ -739,9 +820,52 @@
   // Say where in a clk reset a transfer took place.
   function automatic string reset_phase();
     if (!rst_n) begin
-      return $sformatf("%0d edges after rst_n fell", low_now);
+      return $sformatf("%0d cycles after rst_n fell", low_now - 1);
     end
-    return $sformatf("in the quiet window, %0d edges after rst_n rose", high_now);
+    return $sformatf("in the quiet window, %0d cycles after rst_n rose", high_now - 1);
+  endfunction
+
+  // Present a read and, where threads are missing, an edit notice on a core
+  // port from the assertion of rst_n on. Both stay presented until the port
+  // accepts them after the quiet window.
+  function automatic void present_probes(input int core);
+    tag_busy[core][0] = 1'b1;
+    tag_pointer[core] = 1;
+    present_thread[core] = core % 8;
+    present_addr[core] = random_below(WORDS);
+    present_tag[core] = 0;
+    present_cycle[core] = cycle + 1;
+    present_flags[core] = FLAG_UNDEFINED + FLAG_PROBE;
+    core_rd_valid[core] <= 1'b1;
+    core_rd_thread[3*core +: 3] <= 3'(present_thread[core]);
+    core_rd_addr[4*core +: 4] <= 4'(present_addr[core]);
+    core_rd_tag[4*core +: 4] <= 4'd0;
+    probe_accept_cycle[core] = -1;
+    edit_probe_cycle[core] = -1;
+    if (THREADS < 8) begin
+      edit_thread[core] = 7;
+      edit_offset[core] = 0;
+      edit_delta[core] = 1;
+      core_ed_valid[core] <= 1'b1;
+      core_ed_thread[3*core +: 3] <= 3'd7;
+      core_ed_offset[8*core +: 8] <= 8'd0;
+      core_ed_delta[9*core +: 9] <= 9'd1;
+    end else begin
+      core_ed_valid[core] <= 1'b0;
+    end
+  endfunction
+
+  // Check that every core port took its probe within QUIET_MAX cycles of
+  // the release.
+  function automatic void check_probes();
+    for (int core = 0; core < core_total; core++) begin
+      if (probe_accept_cycle[core] < 0) begin
+        fail($sformatf("core %0d read port accepts nothing %0d cycles after rst_n rose", core, QUIET_MAX));
+      end
+      if (THREADS < 8 && edit_probe_cycle[core] < 0) begin
+        fail($sformatf("core %0d edit port accepts nothing %0d cycles after rst_n rose", core, QUIET_MAX));
+      end
+    end
   endfunction
 
   // reset sequencing seen from the bench
@@ -749,35 +873,69 @@
     if (low_now == 1) begin
       reset_bench_state();
       reset_configuration();
-      core_rd_valid <= '0;
-      core_ed_valid <= '0;
       core_rl_valid <= '0;
       for (int core = 0; core < core_total; core++) begin
         last_sequence[core] = -1;
-        probe_accept_cycle[core] = -1;
         ready_return[core] = -1;
+        present_probes(core);
       end
       first_header_after_reset = -1;
+      reset_fall_cycle = cycle;
       checks_on = 1'b1;
     end
     if (high_now == 1) begin
       reset_rise_cycle = cycle;
     end
+    if (high_now == QUIET_MAX + 2 && port_checks) begin
+      check_probes();
+    end
   endtask
 
   // control outputs known after reset
   task automatic monitor_unknown();
-    if (checks_on && !exempt) begin
+    if (port_checks && !exempt) begin
       if ($isunknown({hdr_ready, core_ds_valid, bank_req_valid})) begin
         fail("hdr_ready, core_ds_valid or bank_req_valid is unknown");
       end
     end
   endtask
 
+  // Mark the steady cycles in which a header to partition part was
+  // accepted and not yet notified.
+  function automatic void note_in_flight(input int part, input int accept_cycle);
+    if (accept_cycle >= window_end || cycle <= window_start) begin
+      return;
+    end
+    for (int when = accept_cycle; when < cycle; when++) begin
+      if (when >= window_start && when < window_end && when - window_start < WINDOW_MAX) begin
+        stall_in_flight[when - window_start][part]++;
+      end
+    end
+  endfunction
+
+  // Count each partition's enabled threads that no core holds.
+  function automatic void note_stall();
+    int offset;
+    offset = cycle - window_start;
+    if (offset >= WINDOW_MAX) begin
+      return;
+    end
+    window_stalled[offset] = 1'b1;
+    for (int part = 0; part < PARTS; part++) begin
+      stall_free[offset][part] = 0;
+      for (int core = 6 * part; core < 6 * part + 6; core++) begin
+        for (int thread = 0; thread < THREADS; thread++) begin
+          stall_free[offset][part] += int'(thread_enable[core][thread] && !thread_busy[core][thread]);
+        end
+      end
+    end
+  endfunction
+
   always @(posedge clk) begin
     if (cycle >= window_start && cycle < window_end) begin
       window_threads += longint'(threads_held);
       if (hdr_valid && hdr_ready !== 1'b1) begin
+        note_stall();
         window_stalls++;
         for (int bank = 0; bank < BANKS; bank++) begin
           if (u_memory.outstanding[bank] >= pfe_pkg::BANK_CREDITS) begin
@@ -792,7 +950,7 @@
     monitor_header();
     monitor_banks();
     for (int core = 0; core < core_total; core++) begin
-      if (checks_on && core_ds_valid[core] === 1'b1) begin
+      if (port_checks && core_ds_valid[core] === 1'b1) begin
         monitor_dispatch(core);
       end
       monitor_edits(core);

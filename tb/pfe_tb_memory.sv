@@ -93,20 +93,20 @@ module pfe_tb_memory (
       logic [14:0] tag;
 
       // accept a request
-      if (check_enable && bank_req_valid[bank] === 1'b1) begin
+      if (bank_req_valid[bank] === 1'b1) begin
         addr = bank_req_addr[24*bank +: 24];
         tag = bank_req_tag[15*bank +: 15];
         requests++;
 
         // A request in the first cycles of a reset may come from a state
         // that the reset has not yet cleared, so only its return is owed.
-        if (!in_reset && $isunknown({addr, tag})) begin
+        if (check_enable && !in_reset && $isunknown({addr, tag})) begin
           fail($sformatf("bank %0d request has unknown address or tag", bank));
         end
-        if (!in_reset && bank_of_line(addr) != 3'(bank)) begin
+        if (check_enable && !in_reset && bank_of_line(addr) != 3'(bank)) begin
           fail($sformatf("line 0x%06h requested on bank %0d, belongs to bank %0d", addr, bank, bank_of_line(addr)));
         end
-        if (!in_reset && outstanding[bank] >= CREDITS) begin
+        if (check_enable && !in_reset && outstanding[bank] >= CREDITS) begin
           fail($sformatf("bank %0d has more than %0d requests outstanding", bank, CREDITS));
         end
         begin

@@ -23,6 +23,11 @@ module pfe_tb_tap (
   bit busy = 0;
   bit interrupted = 0;
 
+  // Extra low time for the next tck cycle, taken by the clock generator,
+  // and the time of the last MBIST_CTRL update
+  real stretch_ns = 0.0;
+  real update_ns = 0.0;
+
   initial begin
     tms = 1'b1;
     tdi = 1'b0;
@@ -124,11 +129,43 @@ module pfe_tb_tap (
     status = data_out[STATUS_BITS-1:0];
   endtask
 
-  task automatic request_bist();
-    logic [511:0] data_out;
+  // Shift a 1 into MBIST_CTRL and stop in Exit1-DR.
+  task automatic begin_bist_request();
+    logic unused;
     load_ir(MBIST_CTRL);
-    shift_dr(1, 512'd1, data_out);
+    wait (!busy);
+    busy = 1;
+    move(1'b1);
+    move(1'b0);
+    move(1'b0);
+    step(1'b1, 1'b1, unused);
+  endtask
+
+  // Pass Update-DR, whose falling edge of tck starts BIST, and return to
+  // Run-Test/Idle. With update_at above 0 the low phase before Update-DR is
+  // lengthened so that the update edge falls at that time.
+  task automatic end_bist_request(input real update_at = 0.0);
+    @(negedge tck);
+    tms = 1'b1;
+    if (update_at > 0.0) begin
+      if (update_at < $realtime + 20.0) begin
+        fail($sformatf("bench error: TAP update at %0.3f ns is too soon", update_at));
+      end else begin
+        stretch_ns = update_at - ($realtime + 20.0);
+      end
+    end
+    @(posedge tck);
+    @(negedge tck);
+    update_ns = $realtime;
+    tms = 1'b0;
+    @(posedge tck);
+    busy = 0;
     load_ir(IDCODE);
+  endtask
+
+  task automatic request_bist();
+    begin_bist_request();
+    end_bist_request();
   endtask
 
 endmodule

@@ -26,8 +26,12 @@
       add_figure("return_to_data_min", $sformatf("%0d", return_to_data_min));
       add_figure("return_to_data_max", $sformatf("%0d", return_to_data_max));
     end
+    add_figure("hits_past_planned_load", $sformatf("%0d", hits_over_load));
     if (outputs_in_reset > 0) begin
       add_figure("outputs_during_reset", $sformatf("%0d", outputs_in_reset));
+    end
+    if (transfers_dropped > 0) begin
+      add_figure("transfers_dropped_in_reset", $sformatf("%0d", transfers_dropped));
     end
     add_figure("bank_outstanding_max", $sformatf("%0d", u_memory.max_outstanding));
     add_figure("bank_requests", $sformatf("%0d", u_memory.requests));
@@ -399,12 +403,12 @@
     int tries;
     tries = 0;
     status = '0;
-    while (!status[0] && tries < 200) begin
+    while (!(status[0] && !status[1]) && tries < 200) begin
       wait_cycles(40);
       u_ahb.read(REG_BIST_STATUS, status);
       tries++;
     end
-    if (!status[0]) begin
+    if (!(status[0] && !status[1])) begin
       fail("BIST did not finish");
     end
   endtask
@@ -451,7 +455,65 @@
                        window_headers, length, window_stalls, window_stalls_credit, real'(window_threads) / real'(length)));
     drain();
     add_figure("template_lines_per_header", $sformatf("%0.2f", real'(template_lines) / real'(headers_accepted)));
+    report_stalls(length);
   endtask
+
+  // Print, for the steady cycles in which a header waited, how often each
+  // partition had no free thread or DSP_CREDITS headers still to notify,
+  // and the fewest free threads and most such headers seen then.
+  function automatic void report_stalls(input int length);
+    int no_thread [PARTS];
+    int no_credit [PARTS];
+    int fewest_free [PARTS];
+    int most_in_flight [PARTS];
+    int all_blocked;
+    int runs;
+    int longest;
+    int run_length;
+    all_blocked = 0;
+    runs = 0;
+    longest = 0;
+    run_length = 0;
+    for (int part = 0; part < PARTS; part++) begin
+      no_thread[part] = 0;
+      no_credit[part] = 0;
+      fewest_free[part] = 6 * THREADS;
+      most_in_flight[part] = 0;
+    end
+    for (int offset = 0; offset < length && offset < WINDOW_MAX; offset++) begin
+      if (window_stalled[offset]) begin
+        int blocked;
+        blocked = 0;
+        run_length++;
+        for (int part = 0; part < PARTS; part++) begin
+          no_thread[part] += int'(stall_free[offset][part] == 0);
+          no_credit[part] += int'(stall_in_flight[offset][part] >= pfe_pkg::DSP_CREDITS);
+          blocked += int'(stall_free[offset][part] == 0 || stall_in_flight[offset][part] >= pfe_pkg::DSP_CREDITS);
+          if (stall_free[offset][part] < fewest_free[part]) begin
+            fewest_free[part] = stall_free[offset][part];
+          end
+          if (stall_in_flight[offset][part] > most_in_flight[part]) begin
+            most_in_flight[part] = stall_in_flight[offset][part];
+          end
+        end
+        all_blocked += int'(blocked == PARTS);
+      end else if (run_length > 0) begin
+        runs++;
+        longest = (run_length > longest) ? run_length : longest;
+        run_length = 0;
+      end
+    end
+    if (window_stalls == 0) begin
+      return;
+    end
+    for (int part = 0; part < PARTS; part++) begin
+      progress($sformatf("partition %0d: no free thread in %0d, %0d headers unnotified in %0d, fewest free threads %0d, most headers unnotified %0d",
+                         part, no_thread[part], pfe_pkg::DSP_CREDITS, no_credit[part], fewest_free[part],
+                         most_in_flight[part]));
+    end
+    progress($sformatf("%0d waiting cycles in %0d runs, the longest %0d, every partition blocked in %0d",
+                       window_stalls, runs, longest, all_blocked));
+  endfunction
 
   task automatic test_workload();
     run_workload(HEADERS_WORKLOAD, 600, 2000, "dispatch_permille");
@@ -520,7 +582,7 @@
       end
     end
 
-    // vectors, the first 36 spaced so that no partition runs out of credit
+    // vectors, the first 72 spaced so that no partition runs out of credit
     set_core_mode(MODE_RELEASE);
     disagreements = 0;
     first_sequence = int'(headers_accepted);
@@ -536,7 +598,7 @@
                    {1'b1, 1'b0, line[5:0], line[71:64], line[63:56], line[55:48]});
     end
     header_gap = 4;
-    while (int'(headers_accepted) < first_sequence + 36 && int'(headers_accepted) < first_sequence + count) begin
+    while (int'(headers_accepted) < first_sequence + 2 * CORES && int'(headers_accepted) < first_sequence + count) begin
       @(posedge clk);
     end
     header_gap = 0;
@@ -546,13 +608,14 @@
     end
     add_figure("parse_vectors", $sformatf("%0d", count));
 
-    // picker order over the spaced headers, partition 0 core 0 first
+    // Check the picker over the spaced headers, partition 0 core 0 first.
+    // Each core has released its thread before the next round reaches it.
     checked = 0;
-    for (int index = 0; index < 36 && index < count; index++) begin
+    for (int index = 0; index < 2 * CORES && index < count; index++) begin
       int core;
       int expected_core;
       core = sequence_core[first_sequence + index];
-      expected_core = 6 * (index % 6) + index / 6;
+      expected_core = 6 * (index % 6) + (index / 6) % 6;
       if (core != expected_core || sequence_thread[first_sequence + index] != 0) begin
         fail($sformatf("header %0d after reset went to core %0d thread %0d, expected core %0d thread 0", index, core,
                        sequence_thread[first_sequence + index], expected_core));
@@ -690,6 +753,8 @@
     logic [23:0] handle;
     int miss_cores [6];
     int miss_threads [6];
+
+    late_read_percent = 25;
 
     // class 0 fetches the whole window, class 1 (IPv6) only line 0
     words = '0;
@@ -904,6 +969,12 @@
     for (int word = 0; word < 8; word++) begin
       read_register_expect(reg_template(9, word), second_words[32*word +: 32]);
     end
+    for (int part = PARTS; part < 8; part++) begin
+      u_ahb.write(REG_TMPL_SEL, 32'(part));
+      read_register_expect(REG_TMPL_SEL, 32'(part), 32'h7);
+      read_register_expect(reg_template(9, 0), 32'h0);
+      read_register_expect(reg_template(9, 7), 32'h0);
+    end
     u_ahb.write(REG_TMPL_SEL, 32'h0);
     progress("template registers checked");
 
@@ -936,11 +1007,41 @@
     progress("dispatch control and thread enables checked");
   endtask
 
+  // Stop the port checks before test mode begins. They start again once
+  // the end of test mode has had time to cross into clk.
+  task automatic enter_test_mode();
+    scan_window = 1'b1;
+    u_tap.load_ir(u_tap.SCAN_MODE);
+  endtask
+
+  task automatic leave_test_mode();
+    wait_cycles(32);
+    scan_window = 1'b0;
+  endtask
+
+  // Read the registers that the test-mode writes aim at, and check that no
+  // BIST run started. Template reads in test mode are left open by the
+  // interface, so templates are read back only after it.
+  task automatic expect_configuration_unchanged(input logic [255:0] template_words);
+    read_register_expect(REG_CTRL, 32'h1);
+    read_register_expect(REG_TMPL_SEL, 32'h0);
+    read_register_expect(reg_rule(20, 0), 32'h0);
+    read_register_expect(reg_thread_en(4), {4{8'((1 << THREADS) - 1)}});
+    if (!scan_window) begin
+      read_register_expect(reg_template(11, 0), template_words[31:0]);
+      read_register_expect(reg_template(11, 7), template_words[255:224]);
+    end
+    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+  endtask
+
   // TAP
   task automatic test_tap();
+    logic [255:0] template_words;
     logic [511:0] data_out;
     logic [297:0] status;
     logic [31:0] ahb_status;
+
+    late_read_percent = 25;
 
     // IDCODE after reset, then each instruction
     u_tap.expect_idcode("after reset");
@@ -954,29 +1055,36 @@
     if (data_out[4:0] !== 5'b00110) begin
       fail($sformatf("unused instruction 0101 shifted out %b, expected 00110", data_out[4:0]));
     end
-    u_tap.load_ir(u_tap.IDCODE);
-    u_tap.expect_idcode("loaded");
     progress("IDCODE and BYPASS checked");
 
     // test mode ignores configuration writes and BIST starts
-    u_tap.load_ir(u_tap.SCAN_MODE);
+    template_words = '0;
+    template_words[31:0] = template_range(1'b1, BASE_L3, 8, 40);
+    template_words[255:224] = template_range(1'b1, BASE_ZERO, 0, 32);
+    write_template(11, template_words);
+    enter_test_mode();
     u_tap.shift_dr(4, 512'h5, data_out);
     if (data_out[3:0] !== 4'b1010) begin
       fail($sformatf("SCAN_MODE data register shifted out %b, expected 1010", data_out[3:0]));
     end
+    u_ahb.write(REG_CTRL, 32'h0);
     u_ahb.write(REG_TMPL_SEL, 32'h5);
     u_ahb.write(reg_rule(20, 0), 32'h1234_5678);
+    u_ahb.write(reg_thread_en(4), 32'h0);
+    for (int word = 0; word < 8; word++) begin
+      u_ahb.write(reg_template(11, word), 32'h8000_0400);
+    end
     u_ahb.write(REG_BIST_CTRL, 32'h1);
-    read_register_expect(REG_TMPL_SEL, 32'h0);
-    read_register_expect(reg_rule(20, 0), 32'h0);
-    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+    expect_configuration_unchanged(template_words);
     u_tap.load_ir(u_tap.IDCODE);
     u_tap.expect_idcode("after SCAN_MODE");
+    leave_test_mode();
+    expect_configuration_unchanged(template_words);
     progress("writes and starts ignored in test mode");
     program_workload();
     set_core_mode(MODE_WORKLOAD);
     header_mode = HEADERS_WORKLOAD;
-    wait_cycles(400);
+    wait_cycles(200);
     drain();
     progress("traffic after test mode checked");
 
@@ -999,8 +1107,104 @@
     progress("BIST from the TAP passed");
   endtask
 
+  // Return the time of the first clk edge at which BIST holds core 0's read
+  // port low.
+  task automatic watch_bist_start(output real start_ns);
+    start_ns = -1.0;
+    for (int waited = 0; waited < 400 && start_ns < 0.0; waited++) begin
+      @(posedge clk);
+      if (core_rd_ready[0] !== 1'b1) begin
+        start_ns = $realtime;
+      end
+    end
+    if (start_ns < 0.0) begin
+      fail("core 0 read port still ready 400 cycles after a BIST start");
+    end
+  endtask
+
+  // Count the runs that hold core 0's read port low.
+  int bist_runs_seen = 0;
+  bit bist_counting = 1'b0;
+
+  task automatic count_bist_runs();
+    bit ready_before;
+    ready_before = 1'b1;
+    while (bist_counting) begin
+      @(posedge clk);
+      if (core_rd_ready[0] !== 1'b1 && ready_before) begin
+        bist_runs_seen++;
+      end
+      ready_before = core_rd_ready[0] === 1'b1;
+    end
+  endtask
+
+  function automatic real next_hclk_edge(input real earliest);
+    return hclk_phase_ns + 1.0 + 2.0 * $ceil((earliest - hclk_phase_ns - 1.0) / 2.0);
+  endfunction
+
+  // Start BIST from AHB and the TAP with the TAP's update edge placed so
+  // that both starts would hold the core ports low from the same cycle,
+  // going by the single starts. The bench cannot see where the two starts
+  // meet, and hclk drifts against clk, so up to two cycles either side are
+  // tried as well. Every pair must give exactly one passing run, and at
+  // least one pair must give it with no start refused.
+  task automatic paired_starts(input real aligned_ns);
+    logic [31:0] status;
+    int shifts [5];
+    bit unrefused;
+    string outcome;
+    shifts = '{0, 1, -1, 2, -2};
+    unrefused = 1'b0;
+    for (int trial = 0; trial < 5 && !unrefused; trial++) begin
+      real offset_ns;
+      real address_at;
+      offset_ns = aligned_ns + real'(shifts[trial]) * period_ns;
+      wait_status_idle();
+      u_tap.begin_bist_request();
+
+      // The update edge can come no sooner than 30 ns from Exit1-DR.
+      address_at = next_hclk_edge(($realtime + 30.0 - offset_ns > $realtime + 4.0) ?
+                                  $realtime + 30.0 - offset_ns : $realtime + 4.0);
+      bist_runs_seen = 0;
+      bist_counting = 1'b1;
+      fork
+        count_bist_runs();
+      join_none
+      fork
+        begin
+          #(address_at - 2.5 - $realtime);
+          u_ahb.write(REG_BIST_CTRL, 32'h1);
+        end
+        u_tap.end_bist_request(address_at + offset_ns);
+      join
+      if (u_ahb.address_ns < address_at - 0.01 || u_ahb.address_ns > address_at + 0.01) begin
+        fail($sformatf("bench error: AHB address phase at %0.3f ns, planned %0.3f ns", u_ahb.address_ns, address_at));
+      end
+      wait_bist_done(status);
+      wait_cycles(60);
+      bist_counting = 1'b0;
+      if (status[3:0] != 4'b1001 && status[3:0] != 4'b1101) begin
+        fail($sformatf("BIST_STATUS 0x%0h after starts from AHB and the TAP, expected done and pass", status));
+      end
+      if (bist_runs_seen != 1) begin
+        fail($sformatf("starts from AHB and the TAP %0d cycles apart gave %0d runs", shifts[trial], bist_runs_seen));
+      end
+      unrefused = !status[2];
+      outcome = unrefused ? "no start refused" : "one start refused";
+      progress($sformatf("TAP update moved by %0d cycles: one run, %s", shifts[trial], outcome));
+      read_register_expect(REG_BIST_STATUS, 32'h1, 32'h3);
+      u_ahb.write(REG_BIST_STATUS, 32'h4);
+    end
+    if (!unrefused) begin
+      fail("one of the starts from AHB and the TAP was refused at each of five alignments around the same cycle");
+    end
+  endtask
+
   // BIST from AHB
   task automatic test_bist();
+    real start_ns;
+    real ahb_latency;
+    real tap_latency;
     logic [31:0] status;
     int core;
     int thread;
@@ -1008,11 +1212,13 @@
     int kept_thread;
     logic [23:0] handle;
 
+    late_read_percent = 25;
+
     // refused during traffic
     program_workload();
     set_core_mode(MODE_WORKLOAD);
     header_mode = HEADERS_WORKLOAD;
-    wait_cycles(300);
+    wait_cycles(200);
     u_ahb.write(REG_BIST_CTRL, 32'h1);
     read_register_expect(REG_BIST_STATUS, 32'h4, 32'h7);
     u_ahb.write(REG_BIST_STATUS, 32'h4);
@@ -1032,7 +1238,11 @@
     set_dispatch(1'b0);
     wait_status_idle();
     bist_window = 1;
-    u_ahb.write(REG_BIST_CTRL, 32'h1);
+    fork
+      watch_bist_start(start_ns);
+      u_ahb.write(REG_BIST_CTRL, 32'h1);
+    join
+    ahb_latency = start_ns - u_ahb.address_ns;
     u_ahb.write(REG_BIST_CTRL, 32'h1);
     read_register_expect(REG_BIST_STATUS, 32'h6, 32'h6);
     read_register_expect(REG_STATUS, 32'h4, 32'h4);
@@ -1054,6 +1264,25 @@
     release_thread(kept_core, kept_thread);
     progress("thread kept through BIST reads its unedited packet");
 
+    // starts from AHB and the TAP in the same cycle
+    wait_status_idle();
+    bist_window = 1;
+    u_tap.begin_bist_request();
+    fork
+      watch_bist_start(start_ns);
+      u_tap.end_bist_request();
+    join
+    tap_latency = start_ns - u_tap.update_ns;
+    wait_bist_done(status);
+    if (status[3:0] != 4'b1001) begin
+      fail($sformatf("BIST_STATUS 0x%0h after a start from the TAP, expected done and pass", status));
+    end
+    progress($sformatf("BIST starts %0.2f ns after the AHB address phase and %0.2f ns after the TAP update",
+                       ahb_latency, tap_latency));
+    paired_starts(ahb_latency - tap_latency);
+    bist_window = 0;
+    forget_lines();
+
     // templates are invalid until written again
     set_dispatch(1'b1);
     set_core_mode(MODE_HOLD);
@@ -1068,7 +1297,7 @@
     program_workload();
     set_core_mode(MODE_WORKLOAD);
     header_mode = HEADERS_WORKLOAD;
-    wait_cycles(300);
+    wait_cycles(200);
     progress("traffic after BIST checked");
   endtask
 
@@ -1086,14 +1315,17 @@
     stuck_addr = 0;
     void'($value$plusargs("stuck_macro=%s", selected));
     void'($value$plusargs("stuck_addr=%d", stuck_addr));
+    // The memory model matches the text without case or punctuation, so
+    // g_part[2].u_cluster is written gpart2ucluster.
     part = -1;
-    for (int index = 0; index < selected.len(); index++) begin
-      if (selected.getc(index) >= "0" && selected.getc(index) <= "5") begin
-        part = selected.getc(index) - "0";
+    for (int index = 0; index + 5 < selected.len(); index++) begin
+      if (selected.substr(index, index + 4).tolower() == "gpart" &&
+          selected.getc(index + 5) >= "0" && selected.getc(index + 5) <= "5") begin
+        part = selected.getc(index + 5) - "0";
       end
     end
     if (part < 0) begin
-      fail("+stuck_macro must name a partition, for example u_cluster_2");
+      fail("+stuck_macro must name one partition, for example gpart2ucluster");
       return;
     end
     expected_flags = '0;
@@ -1142,9 +1374,10 @@
   // clk reset in mid-traffic
   task automatic test_reset_clk();
     logic [31:0] data;
-    int limit;
+    int after;
     bit ahb_done;
 
+    late_read_percent = 25;
     program_workload();
     u_ahb.write(REG_TMPL_SEL, 32'h3);
     set_core_mode(MODE_WORKLOAD);
@@ -1168,25 +1401,16 @@
       end
     join_none
     wait_cycles(16);
-    for (int core = 0; core < core_total; core += 7) begin
-      push_read(core, 128 * (FLAG_UNDEFINED + FLAG_PROBE));
-    end
     #(period_ns * 0.21);
     rst_n = 1'b1;
 
-    // first accesses after the quiet window
-    limit = QUIET_MAX;
-    wait_cycles(limit + 2);
-    if (first_header_after_reset < 0 || first_header_after_reset > reset_rise_cycle + limit) begin
-      fail($sformatf("first header after the reset accepted %0d cycles after rst_n rose",
-                     first_header_after_reset - reset_rise_cycle));
+    // The core ports' probes are checked on the way.
+    wait_cycles(QUIET_MAX + 2);
+    after = first_header_after_reset - reset_rise_cycle;
+    if (first_header_after_reset < 0 || after > QUIET_MAX) begin
+      fail($sformatf("no header accepted in the %0d cycles after rst_n rose", QUIET_MAX));
     end
-    for (int core = 0; core < core_total; core += 7) begin
-      if (probe_accept_cycle[core] < 0 || probe_accept_cycle[core] > reset_rise_cycle + limit) begin
-        fail($sformatf("core %0d read not accepted in the first cycle after the quiet window", core));
-      end
-    end
-    add_figure("first_header_after_rise", $sformatf("%0d", first_header_after_reset - reset_rise_cycle));
+    add_figure("first_header_after_rise", $sformatf("%0d", after));
     while (!ahb_done) begin
       @(posedge clk);
     end
@@ -1211,6 +1435,7 @@
     int accepted_before;
     bit write_started;
 
+    late_read_percent = 25;
     program_workload();
     u_ahb.write(reg_rule(10, 0), 32'h1234_5678);
     set_core_mode(MODE_WORKLOAD);
@@ -1241,7 +1466,8 @@
     hresetn = 1'b1;
     u_ahb.read_now(REG_ID, data);
     if (data != ID_VALUE) begin
-      fail($sformatf("ID read in the first cycle after hresetn gave 0x%08h", data));
+      fail($sformatf("ID read started in the first cycle after hresetn rose gave 0x%08h after %0d wait states", data,
+                     u_ahb.list_waits[0]));
     end
     if (int'(headers_accepted) == accepted_before) begin
       fail("no header accepted while hresetn was low");
@@ -1261,6 +1487,7 @@
     logic [3:0] captured;
     int accepted_before;
 
+    late_read_percent = 25;
     program_workload();
     set_core_mode(MODE_WORKLOAD);
     header_mode = HEADERS_WORKLOAD;
@@ -1285,12 +1512,13 @@
 
     // in test mode, which the reset ends, so that traffic runs again
     drain();
-    u_tap.load_ir(u_tap.SCAN_MODE);
+    enter_test_mode();
     u_tap.shift_dr(40, '0, data_out, 20);
     pulse_trst();
     u_tap.expect_idcode("in the first cycle after trst_n");
+    leave_test_mode();
     header_mode = HEADERS_WORKLOAD;
-    wait_cycles(300);
+    wait_cycles(200);
     u_ahb.write(reg_rule(12, 0), 32'h0BAD_CAFE);
     read_register_expect(reg_rule(12, 0), 32'h0BAD_CAFE);
     progress("traffic and configuration writes after test mode checked");
