@@ -63,10 +63,12 @@ A reset of one domain clears only that domain. Its effect on the others:
   invalid). From the assertion of ``rst_n`` until at least ``QUIET_CYCLES``
   (16) and at most 24 clk cycles after its release, ``hdr_ready`` stays low
   and every bank return is discarded. The reset reaches each partition
-  through the spine registers, so its core ports stop accepting within 6
+  through the spine registers, so its core ports stop accepting within 8
   cycles of the assertion, and whatever they accepted meanwhile is dropped.
   Read data and dispatch notices that leave a partition in those cycles
   belong to transfers from before the reset, and the core must ignore them.
+  Cycles are counted in clk edges from the first edge that sees ``rst_n``
+  low, or high for the release.
   They accept again within the same 16 to 24 cycles after the release. Bank
   requests stop within 3 cycles of the assertion, and the first request
   after the reset comes after the window. An AHB transfer
@@ -311,8 +313,8 @@ miss, so the core tells them apart by tag.
   entries are all taken, where a read accepted in the previous cycle counts
   as taking one.
 * A line that a bank port returns is present in its buffer no more than 32
-  cycles later while the bank ports carry no more than the planned load
-  (half a line per bank per cycle).
+  cycles later while the bank ports together return no more than the
+  planned load (128 lines in those 32 cycles).
 * A read of a line that is not yet present (a miss) waits for the line and
   is then answered. The order among misses, and between misses and hits, is
   free. When a waiting read's line arrives, ready drops for one cycle so that
@@ -622,7 +624,7 @@ idle: dispatch disabled (``CTRL.dispatch_enable`` 0), every credit home and no
 read, line or edit outstanding. Otherwise, or while BIST is already running,
 the start is refused and sets ``refused``. Starts and configuration writes
 are ignored while test mode is on: an AHB write then completes with OKAY
-and changes nothing. A run takes about 700 cycles, then
+and changes nothing, and template reads return 0. A run takes about 700 cycles, then
 sets ``done``, with ``pass`` when no macro failed. Each failing macro sets its
 fail flag and records the first failing address. The fail flags and
 addresses show the failures found so far while a run is in progress. When starts from AHB and
