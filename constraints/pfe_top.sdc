@@ -82,6 +82,10 @@ set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_input_delay {*}$hclk_outside -max 800 $ahb_inputs
 set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+
+# hresetn is released on an hclk edge by the fabric, so it is timed as a bus input
+set_input_delay {*}$hclk_outside -max 800 [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
 set_output_delay {*}$hclk_outside -max 800 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
 
@@ -120,10 +124,6 @@ set_output_delay {*}$clk_outside -min 0 $scan_outputs
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 # rst_n, as above
 set_false_path -hold -from [get_ports rst_n]
-# hresetn, as above
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] $hclk_period
-# hresetn, as above
-set_false_path -hold -from [get_ports hresetn]
 # trst_n clears the TAP at once, as IEEE 1149.1 asks, and is released with tck stopped or tms high
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] $tck_period
 # trst_n, as above

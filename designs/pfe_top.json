@@ -67,7 +67,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     },
     {
       "port": "trst_n",

@@ -347,7 +347,13 @@ crosses only while the handshake holds it stable.
 
 ``rst_n`` is asserted asynchronously and released synchronously through
 ``pfe_reset_sync``. The partitions get the synchronized reset from the top.
-A reset of one domain alone does the following.
+``hresetn`` is different: the AHB fabric already releases it on an
+``hclk`` edge, as the protocol requires, so it is the synchronous reset of
+the hclk logic as it comes, timed like any bus input. A synchronizer there
+would keep the slave in reset for two cycles and lose a transfer that starts
+in the first cycle after the release. ``trst_n`` clears the TAP
+asynchronously, as IEEE 1149.1 asks. A reset of one domain alone does the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -359,9 +365,11 @@ A reset of one domain alone does the following.
        every thread is free and empty, rules and templates are invalid. Bank
        requests stop within 3 cycles of the assertion. From the assertion
        until at least ``QUIET_CYCLES`` (16) and at most 24 cycles after the
-       release, bank returns are discarded, ``hdr_ready`` stays low and no
-       core port accepts a transfer. An AHB transfer waits and completes
-       after the reset.
+       release, bank returns are discarded and ``hdr_ready`` stays low. The
+       reset reaches the partitions through the spine registers, so their
+       core ports stop accepting within 8 cycles of the assertion and open
+       again in the same 16 to 24 cycles. An AHB transfer waits and
+       completes after the reset.
    * - ``hresetn`` alone
      - The AHB slave returns to idle. A transfer already handed to clk is
        completed there or not at all, and its response is lost. The clk

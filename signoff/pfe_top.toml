@@ -44,11 +44,12 @@ modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.3333]
 output_ns = [0.0, 0.3333]
 
-# Reset pins, each released through its domain's synchronizer
+# clk reset pin, released through its synchronizer. hresetn is a bus input
+# of hclk, released on an hclk edge by the fabric, and needs no entry.
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn"]
-reason = "outside pins, asserted asynchronously and released by pfe_reset_sync"
+from = ["rst_n"]
+reason = "outside pin, asserted asynchronously and released by pfe_reset_sync"
 
 [[crossing]]
 scheme = "other"

@@ -91,12 +91,10 @@ module pfe_ctrl
     .sync_out (test_mode_sync)
   );
 
-  // AHB reset
-  pfe_reset_sync u_hreset_sync (
-    .clk         (hclk),
-    .rst_async_n (hresetn),
-    .rst_sync_n  (hrst_n)
-  );
+  // AHB reset. The fabric releases hresetn on an hclk edge, as AMBA AHB
+  // requires, so it is the hclk logic's synchronous reset as it stands. A
+  // synchronizer here would hold the slave in reset for the first transfer.
+  assign hrst_n = hresetn;
 
   // AHB side
   pfe_ahb_slave u_ahb_slave (
