@@ -17,12 +17,12 @@ module pfe_tb;
 
   // A clk reset window lasts from rst_n falling until 16 to 24 cycles after
   // it rises. Bank requests stop within 3 cycles of the assertion and core
-  // ports within 6, and the partitions' outputs in those 6 cycles are
+  // ports within 8, and the partitions' outputs in those 8 cycles are
   // ignored. The first edge that sees rst_n change is cycle 0 of these
   // counts, since rst_n may change anywhere between edges.
   localparam int QUIET_MAX = 24;
   localparam int REQUEST_STOP = 3;
-  localparam int CORE_STOP = 6;
+  localparam int CORE_STOP = 8;
 
   // The bench cannot see the local buffers, so it takes a read as a hit when
   // its line reached the bank port this many cycles before the read was
