@@ -156,7 +156,6 @@ module pfe_expander
   // next template read are one-hot pointers, and the head is kept twice, for
   // the control and for the data of its entry.
   logic [DSP_CREDITS-1:0]                     entry_valid;
-  logic [DSP_CREDITS-1:0]                     entry_sent;
   logic [DSP_CREDITS-1:0]                     entry_ready;
   logic [DSP_CREDITS-1:0]                     entry_killed;
   logic [DSP_CREDITS-1:0][SLOTS-1:0]          entry_mask;
@@ -263,22 +262,34 @@ module pfe_expander
   end
 
   // Give the template memory to configuration first, then to the oldest
-  // dispatch that has not read its template
-  logic               send_ready;
+  // dispatch that has not read its template. With none waiting, a dispatch
+  // reads in its arrival cycle, from the input register.
+  localparam int COUNT_W = $clog2(DSP_CREDITS + 1);
+
+  logic [COUNT_W-1:0] unsent;
+  logic               send_waiting;
   logic [CLASS_W-1:0] send_class;
 
   always_comb begin
-    send_ready = 1'b0;
-    send_class = '0;
+    send_class = in_class;
     for (int entry = 0; entry < DSP_CREDITS; entry++) begin
-      if (next_send[entry]) begin
-        send_ready = entry_valid[entry] && !entry_sent[entry];
+      if (send_waiting && next_send[entry]) begin
         send_class = entry_class[entry];
       end
     end
   end
 
-  assign send = !cfg_memory && send_ready;
+  assign send_waiting = unsent != '0;
+  assign send = !cfg_memory && (send_waiting || in_valid);
+
+  // Count the dispatches that wait for the memory
+  always_ff @(posedge clk) begin
+    if (!local_rst_n) begin
+      unsent <= '0;
+    end else begin
+      unsent <= unsent + COUNT_W'(in_valid) - COUNT_W'(send);
+    end
+  end
 
   logic                    mem_ce;
   logic                    mem_we;
@@ -489,53 +500,86 @@ module pfe_expander
     end
   end
 
-  // Offer the head dispatch's lines in slot order, through two stages. The
-  // lines already taken from the head are kept aside from its mask.
-  logic                      head_valid;
-  logic [SLOTS-1:0]          head_lines;
-  logic [SLOTS-1:0]          head_taken;
-  logic                      head_done;
-  logic [SLOT_W-1:0]         head_next;
-  logic [ADDR_W-1:0]         head_handle;
-  logic [UPPER_W-1:0]        head_upper;
-  logic [CORE_W-1:0]         head_core;
-  logic [CORES_PER_PART-1:0] head_core_select;
-  logic [THREAD_W-1:0]       head_thread;
-  logic [THREAD_SPACE-1:0]   head_thread_select;
+  // Read the head entry of the queue
+  logic                      queue_ready;
+  logic [SLOTS-1:0]          queue_lines;
+  logic [ADDR_W-1:0]         queue_handle;
+  logic [UPPER_W-1:0]        queue_upper;
+  logic [CORE_W-1:0]         queue_core;
+  logic [CORES_PER_PART-1:0] queue_core_select;
+  logic [THREAD_W-1:0]       queue_thread;
+  logic [THREAD_SPACE-1:0]   queue_thread_select;
+  logic                      queue_killed;
 
   always_comb begin
-    head_valid = 1'b0;
-    head_lines = '0;
-    head_handle = '0;
-    head_upper = '0;
-    head_core = '0;
-    head_core_select = '0;
-    head_thread = '0;
-    head_thread_select = '0;
+    queue_ready = 1'b0;
+    queue_lines = '0;
+    queue_handle = '0;
+    queue_upper = '0;
+    queue_core = '0;
+    queue_core_select = '0;
+    queue_thread = '0;
+    queue_thread_select = '0;
+    queue_killed = 1'b0;
     for (int entry = 0; entry < DSP_CREDITS; entry++) begin
       if (head[entry]) begin
-        head_valid = head_valid | (entry_valid[entry] & entry_ready[entry]);
-        head_lines = head_lines | (entry_killed[entry] ? '0 : entry_mask[entry] & ~head_taken);
+        queue_ready = queue_ready | (entry_valid[entry] & entry_ready[entry]);
+        queue_lines = queue_lines | entry_mask[entry];
+        queue_killed = queue_killed | entry_killed[entry];
       end
       if (head_data[entry]) begin
-        head_handle = head_handle | entry_handle[entry];
-        head_upper = head_upper | entry_upper[entry];
-        head_core = head_core | entry_core[entry];
-        head_core_select = head_core_select | entry_core_select[entry];
-        head_thread = head_thread | entry_thread[entry];
-        head_thread_select = head_thread_select | entry_thread_select[entry];
-      end
-    end
-    head_done = head_valid && head_lines == '0;
-    head_next = '0;
-    for (int line = SLOTS - 1; line >= 0; line--) begin
-      if (head_lines[line]) begin
-        head_next = SLOT_W'(line);
+        queue_handle = queue_handle | entry_handle[entry];
+        queue_upper = queue_upper | entry_upper[entry];
+        queue_core = queue_core | entry_core[entry];
+        queue_core_select = queue_core_select | entry_core_select[entry];
+        queue_thread = queue_thread | entry_thread[entry];
+        queue_thread_select = queue_thread_select | entry_thread_select[entry];
       end
     end
   end
 
-  // Take the next line from the head dispatch
+  // Offer the lines of one dispatch at a time in slot order, from the run
+  // register, through two stages
+  logic [SLOTS-1:0]          run_lines;
+  logic [SLOTS-1:0]          run_first;
+  logic                      run_last;
+  logic [SLOT_W-1:0]         run_next;
+  logic [ADDR_W-1:0]         run_handle;
+  logic [UPPER_W-1:0]        run_upper;
+  logic [CORE_W-1:0]         run_core;
+  logic [CORES_PER_PART-1:0] run_core_select;
+  logic [THREAD_W-1:0]       run_thread;
+  logic [THREAD_SPACE-1:0]   run_thread_select;
+  logic                      run_killed;
+  logic                      run_take;
+
+  always_comb begin
+    run_first = '0;
+    run_next = '0;
+    for (int line = SLOTS - 1; line >= 0; line--) begin
+      if (run_lines[line]) begin
+        run_first = SLOTS'(1) << line;
+        run_next = SLOT_W'(line);
+      end
+    end
+  end
+
+  // Kill the run on a release of its thread. A release in the cycle of the
+  // move is applied a cycle late, to keep the compare off the late move
+  // enable, and the tracker drops the one line that may leave meanwhile.
+  logic run_fresh;
+  logic head_released;
+
+  always_ff @(posedge clk) begin
+    run_fresh <= run_take;
+    head_released <= released(release_hit, queue_core_select, queue_thread_select);
+  end
+
+  assign run_last = (run_lines & ~run_first) == '0;
+  assign run_killed = released(release_hit, run_core_select, run_thread_select)
+                      || (run_fresh && head_released);
+
+  // Take the next line from the run register
   logic                      next_valid;
   logic [CORE_W-1:0]         next_core;
   logic [CORES_PER_PART-1:0] next_core_select;
@@ -555,24 +599,50 @@ module pfe_expander
   assign cand_killed = cand_valid && released(release_hit, cand_core_select, cand_thread_select);
   assign cand_free = !cand_valid || cand_done || cand_killed;
   assign next_move = next_valid && !next_killed && cand_free;
-  assign next_load = head_valid && head_lines != '0 && (!next_valid || next_move);
+  assign next_load = run_lines != '0 && (!next_valid || next_move);
+
+  // Move the head entry into the run register as its last line leaves, so
+  // that a four-line template takes four cycles. The entry and its dispatch
+  // credit are freed at the move, not after the lines, which takes the
+  // offer time out of the credit loop through the top.
+  assign run_take = queue_ready && run_last && (run_lines == '0 || next_load);
 
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       next_valid <= 1'b0;
-      head_taken <= '0;
+      run_lines <= '0;
     end else begin
       if (next_load) begin
         next_valid <= 1'b1;
       end else if (next_move || next_killed) begin
         next_valid <= 1'b0;
       end
-      if (head_done) begin
-        head_taken <= '0;
+      if (run_take) begin
+        run_lines <= queue_killed ? '0 : queue_lines;
+      end else if (run_killed) begin
+        run_lines <= '0;
       end else if (next_load) begin
-        head_taken <= head_taken | (SLOTS'(1) << head_next);
+        run_lines <= run_lines & ~run_first;
       end
     end
+  end
+
+  logic run_gated_clk;
+
+  pfe_clock_gate u_run_gate (
+    .clk       (clk),
+    .enable    (run_take),
+    .scan_en   (scan_en),
+    .gated_clk (run_gated_clk)
+  );
+
+  always_ff @(posedge run_gated_clk) begin
+    run_handle <= queue_handle;
+    run_upper <= queue_upper;
+    run_core <= queue_core;
+    run_core_select <= queue_core_select;
+    run_thread <= queue_thread;
+    run_thread_select <= queue_thread_select;
   end
 
   // Load the stage payloads through clock gates, so that the late load
@@ -588,14 +658,14 @@ module pfe_expander
   );
 
   always_ff @(posedge next_gated_clk) begin
-    next_core <= head_core;
-    next_core_select <= head_core_select;
-    next_thread <= head_thread;
-    next_thread_select <= head_thread_select;
-    next_slot <= head_next;
-    next_slot_select <= SLOTS'(1) << head_next;
-    next_handle <= head_handle;
-    next_upper <= head_upper;
+    next_core <= run_core;
+    next_core_select <= run_core_select;
+    next_thread <= run_thread;
+    next_thread_select <= run_thread_select;
+    next_slot <= run_next;
+    next_slot_select <= run_first;
+    next_handle <= run_handle;
+    next_upper <= run_upper;
   end
 
   // Check both stages against the tracker every cycle, and keep the result
@@ -689,7 +759,6 @@ module pfe_expander
   always_ff @(posedge clk) begin
     if (!local_rst_n) begin
       entry_valid <= '0;
-      entry_sent <= '0;
       entry_ready <= '0;
       entry_killed <= '0;
       head <= DSP_CREDITS'(1);
@@ -700,15 +769,11 @@ module pfe_expander
       for (int entry = 0; entry < DSP_CREDITS; entry++) begin
         if (in_valid && tail[entry]) begin
           entry_valid[entry] <= 1'b1;
-          entry_sent[entry] <= 1'b0;
           entry_ready[entry] <= 1'b0;
           entry_killed[entry] <= 1'b0;
         end else begin
-          if (head_done && head[entry]) begin
+          if (run_take && head[entry]) begin
             entry_valid[entry] <= 1'b0;
-          end
-          if (send && next_send[entry]) begin
-            entry_sent[entry] <= 1'b1;
           end
           if (bound_valid && bound_entry[entry]) begin
             entry_ready[entry] <= 1'b1;
@@ -721,7 +786,7 @@ module pfe_expander
       if (in_valid) begin
         tail <= rotate(tail);
       end
-      if (head_done) begin
+      if (run_take) begin
         head <= rotate(head);
         head_data <= rotate(head_data);
       end
@@ -761,12 +826,12 @@ module pfe_expander
     if (!local_rst_n) begin
       dsp_credit <= 1'b0;
     end else begin
-      dsp_credit <= head_done;
+      dsp_credit <= run_take;
     end
   end
 
-  assign idle = entry_valid == '0 && !in_valid && !next_valid && !cand_valid && !cfg_pending
-                && !access_valid && !read_valid && !template_valid && !span_valid && !bound_valid
-                && !access_cfg && !read_cfg && !template_cfg;
+  assign idle = entry_valid == '0 && !in_valid && run_lines == '0 && !next_valid && !cand_valid
+                && !cfg_pending && !access_valid && !read_valid && !template_valid && !span_valid
+                && !bound_valid && !access_cfg && !read_cfg && !template_cfg;
 
 endmodule

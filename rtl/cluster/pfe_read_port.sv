@@ -127,7 +127,35 @@ module pfe_read_port
   assign wake_thread = miss_thread_select;
   assign wake_slot = miss_slot_select;
 
-  // Pick the first free entry and the first woken entry
+  // Order the woken entries by the cycle of their wake-up, with one bit for
+  // each pair of entries, set when the lower entry woke first or in the same
+  // cycle. A pair bit is read only while both entries are woken.
+  localparam int PAIRS = MISS_ENTRIES * (MISS_ENTRIES - 1) / 2;
+
+  function automatic int pair_of(input int low, input int high);
+    return low * (2 * MISS_ENTRIES - low - 1) / 2 + high - low - 1;
+  endfunction
+
+  logic [MISS_ENTRIES-1:0] woken;
+  logic [MISS_ENTRIES-1:0] waking;
+  logic [PAIRS-1:0]        low_first;
+
+  assign woken = miss_valid & miss_woken;
+  assign waking = miss_valid & ~miss_woken & wake_readable;
+
+  always_ff @(posedge clk) begin
+    for (int low = 0; low < MISS_ENTRIES; low++) begin
+      for (int high = low + 1; high < MISS_ENTRIES; high++) begin
+        if (waking[high]) begin
+          low_first[pair_of(low, high)] <= woken[low] || waking[low];
+        end else if (waking[low]) begin
+          low_first[pair_of(low, high)] <= !woken[high];
+        end
+      end
+    end
+  end
+
+  // Pick the first free entry and the oldest woken entry
   logic [MISS_ENTRIES-1:0] free_select;
   logic                    replay_found;
   logic [MISS_ENTRIES-1:0] replay_select;
@@ -138,7 +166,6 @@ module pfe_read_port
 
   always_comb begin
     free_select = '0;
-    replay_found = 1'b0;
     replay_select = '0;
     replay_index = '0;
     free_count = '0;
@@ -148,16 +175,25 @@ module pfe_read_port
       if (!miss_valid[entry]) begin
         free_select = MISS_ENTRIES'(1) << entry;
       end
-      if (miss_valid[entry] && miss_woken[entry]) begin
-        replay_found = 1'b1;
-        replay_select = MISS_ENTRIES'(1) << entry;
-        replay_index = MISS_W'(entry);
-      end
     end
     for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
+      logic overtaken;
+      overtaken = 1'b0;
+      for (int other = 0; other < MISS_ENTRIES; other++) begin
+        if (other < entry) begin
+          overtaken = overtaken || (woken[other] && low_first[pair_of(other, entry)]);
+        end else if (other > entry) begin
+          overtaken = overtaken || (woken[other] && !low_first[pair_of(entry, other)]);
+        end
+      end
+      replay_select[entry] = woken[entry] && !overtaken;
+      replay_index = replay_index | (replay_select[entry] ? MISS_W'(entry) : '0);
+    end
+    replay_found = woken != '0;
+    for (int entry = 0; entry < MISS_ENTRIES; entry++) begin
       free_count = free_count + FREE_W'(!miss_valid[entry]);
-      woken_many = woken_many || (woken_any && miss_valid[entry] && miss_woken[entry]);
-      woken_any = woken_any || (miss_valid[entry] && miss_woken[entry]);
+      woken_many = woken_many || (woken_any && woken[entry]);
+      woken_any = woken_any || woken[entry];
     end
   end
 

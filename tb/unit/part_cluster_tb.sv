@@ -884,6 +884,168 @@ module part_cluster_tb;
     wait_cycles_until_idle(200);
   endtask
 
+  // Dispatch four-line packets at one per six cycles, the partition's share
+  // of one header per cycle, and check that none waits for a credit. The
+  // top's part of the credit loop is a fixed delay here: 11 cycles from the
+  // pick to the east column's pins and 4 from the credit at the pins to the
+  // next pick.
+  localparam int TOP_LOOP = 15;
+  localparam int CREDIT_LATENCY = 7;
+
+  task automatic test_dispatch_credit();
+    int                  credits;
+    int                  sent;
+    int                  waits;
+    int                  due;
+    int                  first_credit;
+    logic [TOP_LOOP-1:0] returning;
+    $display("test dispatch_credit");
+    wait_cycles_until_idle(200);
+    credits = DSP_CREDITS;
+    sent = 0;
+    waits = 0;
+    due = 0;
+    first_credit = -1;
+    returning = '0;
+
+    // Offer the packets, one a core in turn
+    for (int step_index = 0; sent < NCORE * THREADS || step_index < due + 40; step_index++) begin
+      dsp_valid = 1'b0;
+      if (sent < NCORE * THREADS && step_index >= due) begin
+        if (credits == 0) begin
+          waits++;
+        end else begin
+          int core;
+          int thread;
+          core = sent % NCORE;
+          thread = sent / NCORE;
+          dsp_valid = 1'b1;
+          dsp_core = CORE_W'(core);
+          dsp_thread = THREAD_W'(thread);
+          dsp_handle = 24'h050000 + 24'(sent * 24'h45);
+          dsp_length = 14'd512;
+          dsp_class = CLASS_W'(1);
+          handle_of[core][thread] = dsp_handle;
+          edited[core][thread] = 0;
+          for (int index = 0; index < SPAN; index++) begin
+            source[core][thread][index] = index;
+          end
+          reported[core][thread] = 0;
+          credits--;
+          sent++;
+          due = step_index + 6;
+        end
+      end
+      step();
+
+      // Return each credit through the modelled top
+      if (dsp_credit && first_credit < 0) begin
+        first_credit = step_index;
+      end
+      if (returning[TOP_LOOP-1]) begin
+        credits++;
+      end
+      returning = {returning[TOP_LOOP-2:0], dsp_credit};
+    end
+    dsp_valid = 1'b0;
+
+    $display("dispatch_credit: first credit %0d cycles after its dispatch, %0d cycles waited over %0d dispatches",
+             first_credit, waits, NCORE * THREADS);
+    if (first_credit > CREDIT_LATENCY) begin
+      fail($sformatf("dispatch credit came back after %0d cycles, not %0d", first_credit, CREDIT_LATENCY));
+    end
+    if (waits != 0) begin
+      fail("a dispatch waited for its credit at one header in six cycles");
+    end
+
+    // Read a line of each packet, then release them all
+    for (int index = 0; index < NCORE * THREADS; index++) begin
+      longint accepted;
+      longint answered;
+      read(index % NCORE, index / NCORE, 6, 6, 1, accepted, answered);
+    end
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int core = 0; core < NCORE; core++) begin
+        release_thread(core, thread);
+      end
+    end
+    wait_cycles_until_idle(300);
+  endtask
+
+  // Wake three misses of one line and, a cycle later, a miss in a lower
+  // entry. The three must leave first, oldest first, or the lower entry
+  // would overtake them.
+  task automatic test_oldest_woken();
+    int addr [5] = '{0, 2, 3, 2, 2};
+    int thread [5] = '{0, 1, 1, 1, 0};
+    $display("test oldest_woken");
+    wait_cycles_until_idle(200);
+    memory.hold = 1;
+    dispatch(0, 0, 24'h060000, 0);
+    dispatch(0, 1, 24'h060100, 0);
+
+    // Fill the entries: thread 0 slot 0, then three reads of thread 1 slot 1
+    for (int tag = 0; tag < 5; tag++) begin
+      returned[0][tag] = 0;
+    end
+    for (int tag = 0; tag < 4; tag++) begin
+      core_rd_valid[0] = 1'b1;
+      core_rd_thread[0 +: THREAD_W] = THREAD_W'(thread[tag]);
+      core_rd_addr[0 +: RD_ADDR_W] = RD_ADDR_W'(addr[tag]);
+      core_rd_tag[0 +: RD_TAG_W] = RD_TAG_W'(tag);
+      @(posedge clk);
+      while (!core_rd_ready[0]) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+    end
+    core_rd_valid[0] = 1'b0;
+    step(12);
+
+    // Answer the first entry, and put a read of thread 0 slot 1 in its place
+    memory.send_count = 1;
+    while (!returned[0][0]) begin
+      step();
+    end
+    core_rd_valid[0] = 1'b1;
+    core_rd_thread[0 +: THREAD_W] = THREAD_W'(thread[4]);
+    core_rd_addr[0 +: RD_ADDR_W] = RD_ADDR_W'(addr[4]);
+    core_rd_tag[0 +: RD_TAG_W] = RD_TAG_W'(4);
+    @(posedge clk);
+    while (!core_rd_ready[0]) begin
+      @(posedge clk);
+    end
+    @(negedge clk);
+    core_rd_valid[0] = 1'b0;
+    step(12);
+    if (memory.pending.size() != 2) begin
+      fail($sformatf("%0d lines pending, expected 2", memory.pending.size()));
+    end
+
+    // Return the two lines in consecutive cycles
+    memory.send_count = 2;
+    step(40);
+    for (int tag = 0; tag < 5; tag++) begin
+      if (!returned[0][tag]) begin
+        fail($sformatf("read %0d not answered", tag));
+      end else if (returned_data[0][tag] !== expected_word(0, thread[tag], addr[tag])) begin
+        fail($sformatf("read %0d data", tag));
+      end
+    end
+    $display("oldest_woken: the three reads of one line answered at 0, %0d and %0d, the later miss at %0d",
+             returned_cycle[0][2] - returned_cycle[0][1], returned_cycle[0][3] - returned_cycle[0][1],
+             returned_cycle[0][4] - returned_cycle[0][1]);
+    for (int tag = 1; tag < 4; tag++) begin
+      if (returned_cycle[0][4] < returned_cycle[0][tag]) begin
+        fail($sformatf("the later miss overtook read %0d", tag));
+      end
+    end
+    memory.hold = 0;
+    release_thread(0, 0);
+    release_thread(0, 1);
+    wait_cycles_until_idle(200);
+  endtask
+
   // Take notices up to the record's limits and past them. A notice that
   // would take the zero run above 511 or the shift below -512 is accepted
   // and ignored, and the window keeps its former bytes.
@@ -1230,6 +1392,8 @@ module part_cluster_tb;
     if (name == "all" || name == "misses") test_misses();
     if (name == "all" || name == "miss_burst") test_miss_burst();
     if (name == "all" || name == "expand_rate") test_expand_rate();
+    if (name == "all" || name == "dispatch_credit") test_dispatch_credit();
+    if (name == "all" || name == "oldest_woken") test_oldest_woken();
     if (name == "all" || name == "edit_limits") test_edit_limits();
     if (name == "all" || name == "template_staging") test_template_staging();
     if (name == "all" || name == "absent") test_absent();
