@@ -812,7 +812,7 @@ spine ports:
      - Nothing outstanding in the partition
 
 Credits start full at reset: the partition holds ``VOQ_DEPTH`` (4) request
-credits for each bank, and the top holds ``DSP_CREDITS`` (4) dispatch credits
+credits for each bank, and the top holds ``DSP_CREDITS`` (6) dispatch credits
 and ``RET_CREDITS`` (10) return credits for each partition. A partition sends
 at most one request per cycle, and only with a credit for the line's bank.
 Each ``cfg_valid`` gets one ``cfg_rvalid``, and the top has one template

@@ -69,7 +69,7 @@ The thread picker rotates over the six partitions, skipping a partition that
 has no free thread or no dispatch credit, then over the partition's six cores,
 and takes the lowest free thread of the chosen core. A picked thread is masked
 from the following picks until its busy bit is written, so two headers never
-get one thread. Each partition holds ``DSP_CREDITS`` (4) dispatch credits at
+get one thread. Each partition holds ``DSP_CREDITS`` (6) dispatch credits at
 the top and returns one when its expander has room for another header. This
 keeps one partition from being sent every header when it alone has free
 threads. The dispatch message (core, thread, handle, length, class and the
@@ -512,9 +512,9 @@ which costs a 271-bit return store entry in every bank).
      - 0.04% of cycles
    * - ``DSP_CREDITS``
      - 0.17
-     - 
-     - 4
-     - never
+     - 18 to 22
+     - 6
+     - not simulated
 
 Round trips are for the west column at the mean bank latency, and the
 figures come from the simulation on random handles (``make model-queues``,
@@ -523,7 +523,13 @@ would choose 9. The design keeps 8, because one header per cycle holds on
 random, 2 KB aligned and 256-byte aligned handles, and a request that finds
 its bank without a credit waits in its queue, whose credits are exhausted in
 only 0.6% of cycles. A ninth credit would cost another 2,168 flops at a top
-that is near its cell bar. Mean line latency from request to consumption is
+that is near its cell bar. The dispatch credit loop runs from the pick
+through the parser, classifier and spine to the expander, which frees its
+entry when the header starts expanding, and back through the spine: 18, 20
+and 22 cycles for the west, middle and east columns. At one header in six
+per partition, 4 credits left the east column one cycle of slack, and a
+workload run with the earlier, longer loop dispatched only 896 headers per
+1000 cycles, so the design carries 6. Mean line latency from request to consumption is
 20.5 cycles, and 46 cycles at the 99.9th percentile. The
 testbench checks that no credit count or queue goes below empty or above
 full, and the workload run measures sustained dispatch.

@@ -40,7 +40,7 @@ package pfe_pkg;
   parameter int BANK_CREDITS = 8;
   parameter int RET_CREDITS = 10;
   parameter int VOQ_DEPTH = 4;
-  parameter int DSP_CREDITS = 4;
+  parameter int DSP_CREDITS = 6;
   parameter int ALIGN_LINES = 10;
 
   // bank latency bound and the quiet window after a clk reset
