@@ -202,7 +202,9 @@ def picker_rotation():
         pass
     expect(picker.credits, [0] * 6, "credits")
     picker.return_credit(2)
-    expect(picker.pick(), (2, 16, 0), "pick after a credit")
+    # Partition 2 has given each credit to the next core in turn
+    used = model.DSP_CREDITS
+    expect(picker.pick(), (2, 12 + used % 6, used // 6), "pick after a credit")
 
 
 @check("thread picker skips and lowest thread")
