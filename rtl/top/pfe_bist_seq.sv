@@ -74,8 +74,28 @@ module pfe_bist_seq
   assign start = (ahb_start || tap_start) && !test_mode;
   assign accept = start && engine_idle && !dispatch_enable && !bist_running;
 
+  // Copy the partitions' results beside their users. The spine registers
+  // that carry them can lie far out along the spine, too far for the status
+  // read and the pass flag to follow in the same cycle.
+  logic [PARTS-1:0]    done_copy;
+  logic [MACROS-1:0]   fail_copy;
+  logic [MACROS*6-1:0] fail_addr_copy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_copy <= '0;
+    end else begin
+      done_copy <= bist_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_copy <= bist_fail;
+    fail_addr_copy <= bist_fail_addr;
+  end
+
   // Each partition's done must fall after the start before its rise counts
-  assign run_end = bist_running && &(dropped & bist_done);
+  assign run_end = bist_running && &(dropped & done_copy);
 
   // Run and result registers
   always_ff @(posedge clk) begin
@@ -97,9 +117,9 @@ module pfe_bist_seq
       end else if (run_end) begin
         bist_running <= 1'b0;
         status_done <= 1'b1;
-        status_pass <= !(|bist_fail);
+        status_pass <= !(|fail_copy);
       end else if (bist_running) begin
-        dropped <= dropped | ~bist_done;
+        dropped <= dropped | ~done_copy;
       end
 
       if (start && !accept) begin
@@ -110,12 +130,10 @@ module pfe_bist_seq
     end
   end
 
-  // Take the results straight from the spine registers. Each partition holds
-  // its flags and addresses until its next start and clears them in reset,
-  // so a copy here would add nothing. During a run they show the failures
-  // found so far.
-  assign fail_flags = bist_fail;
-  assign fail_addrs = bist_fail_addr;
+  // Each partition holds its flags and addresses until its next start and
+  // clears them in reset. During a run they show the failures found so far.
+  assign fail_flags = fail_copy;
+  assign fail_addrs = fail_addr_copy;
 
   // Answer the TAP's status requests
   pfe_sync u_tap_status_sync (

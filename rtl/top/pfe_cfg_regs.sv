@@ -78,6 +78,7 @@ module pfe_cfg_regs
   logic                     request_sync;
   logic                     abandoned;
   logic [11:2]              access_addr;
+  logic [63:0]              access_word;
   logic                     access_write;
   logic                     access_ignored;
   logic [31:0]              access_wdata;
@@ -112,32 +113,33 @@ module pfe_cfg_regs
   assign template_absent = !access_write && int'(template_select) >= PARTS;
   assign local_write = state == ACCESS && access_local && access_write && !access_ignored;
 
-  // Read the local registers
+  // Read the local registers. The word comes from a one-hot copy of the
+  // address, decoded as the request is taken, so that the wide selects start
+  // from flops.
   always_comb begin
     local_rdata = '0;
     case (group)
       2'd0: begin
-        case (word)
-          WORD_ID:             local_rdata = BLOCK_ID;
-          WORD_CTRL:           local_rdata = {31'b0, dispatch_enable};
-          WORD_STATUS:         local_rdata = {29'b0, bist_running, quiet, engine_idle};
-          WORD_TMPL_SEL:       local_rdata = {{(32 - PART_W){1'b0}}, template_select};
-          WORD_DISPATCH_COUNT: local_rdata = dispatch_count;
-          WORD_BIST_STATUS:    local_rdata = {28'b0, bist_status_pass, bist_status_refused,
-                                              bist_running, bist_status_done};
-          WORD_BIST_FAIL_LO:   local_rdata = bist_fail_flags[31:0];
-          WORD_BIST_FAIL_HI:   local_rdata = {{(64 - MACROS){1'b0}}, bist_fail_flags[MACROS-1:32]};
-          default:             local_rdata = '0;
-        endcase
+        local_rdata = local_rdata | (access_word[WORD_ID] ? BLOCK_ID : '0);
+        local_rdata = local_rdata | (access_word[WORD_CTRL] ? {31'b0, dispatch_enable} : '0);
+        local_rdata = local_rdata | (access_word[WORD_STATUS] ? {29'b0, bist_running, quiet, engine_idle} : '0);
+        local_rdata = local_rdata | (access_word[WORD_TMPL_SEL] ? {{(32 - PART_W){1'b0}}, template_select} : '0);
+        local_rdata = local_rdata | (access_word[WORD_DISPATCH_COUNT] ? dispatch_count : '0);
+        local_rdata = local_rdata | (access_word[WORD_BIST_STATUS]
+                                     ? {28'b0, bist_status_pass, bist_status_refused, bist_running, bist_status_done}
+                                     : '0);
+        local_rdata = local_rdata | (access_word[WORD_BIST_FAIL_LO] ? bist_fail_flags[31:0] : '0);
+        local_rdata = local_rdata | (access_word[WORD_BIST_FAIL_HI]
+                                     ? {{(64 - MACROS){1'b0}}, bist_fail_flags[MACROS-1:32]} : '0);
       end
       2'd1: begin
-        if (int'(word) < MACROS) begin
-          local_rdata = {26'b0, bist_fail_addrs[6*word +: 6]};
+        for (int macro = 0; macro < MACROS; macro++) begin
+          local_rdata = local_rdata | (access_word[macro] ? {26'b0, bist_fail_addrs[6*macro +: 6]} : '0);
         end
       end
       2'd2: begin
-        if (int'(word) < THREAD_WORDS) begin
-          local_rdata = thread_enable[32*word +: 32];
+        for (int index = 0; index < THREAD_WORDS; index++) begin
+          local_rdata = local_rdata | (access_word[index] ? thread_enable[32*index +: 32] : '0);
         end
       end
       default: local_rdata = '0;
@@ -160,6 +162,7 @@ module pfe_cfg_regs
       acknowledge <= 1'b0;
       abandoned <= 1'b0;
       access_addr <= '0;
+      access_word <= 64'(1);
       access_write <= 1'b0;
       access_ignored <= 1'b0;
       access_wdata <= '0;
@@ -179,6 +182,7 @@ module pfe_cfg_regs
         IDLE: begin
           if (request_sync) begin
             access_addr <= request_addr;
+            access_word <= 64'(1) << request_addr[7:2];
             access_write <= request_write;
             access_ignored <= request_write && test_mode;
             access_wdata <= request_wdata;
@@ -295,6 +299,8 @@ module pfe_cfg_regs
       assign thread_enable[index] = 1'b0;
     end
   end
+
+  assert property (@(posedge clk) disable iff (!rst_n) access_word == 64'(1) << access_addr[7:2]);
 
   // Count accepted headers
   always_ff @(posedge clk) begin

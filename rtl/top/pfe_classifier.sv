@@ -114,46 +114,83 @@ module pfe_classifier
     assign rule_valid[rule] = stored_valid;
   end
 
-  // Rule read-back
-  logic       read_pending;
-  logic [7:0] read_addr;
-  logic [31:0] read_word;
+  // Rule read-back, in two steps: the addressed rule's four fields, then
+  // the field. The rule is decoded into a one-hot register first, so that
+  // the 64-way select starts from flops.
+  logic              read_pending;
+  logic              fields_valid;
+  logic [RULES-1:0]  read_rule;
+  logic [1:0]        read_field;
+  logic [1:0]        field_select;
+  logic [31:0]       field_value_lo;
+  logic [7:0]        field_value_hi;
+  logic [31:0]       field_mask_lo;
+  logic [14:0]       field_ctrl;
+  logic [31:0]       read_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
+      fields_valid <= 1'b0;
       rule_rvalid <= 1'b0;
     end else begin
       read_pending <= rule_read;
-      rule_rvalid <= read_pending;
+      fields_valid <= read_pending;
+      rule_rvalid <= fields_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_addr <= rule_addr;
+    for (int rule = 0; rule < RULES; rule++) begin
+      read_rule[rule] <= rule_addr[7:2] == 6'(rule);
+    end
+    read_field <= rule_addr[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    logic [31:0] value_lo_word;
+    logic [7:0]  value_hi_word;
+    logic [31:0] mask_lo_word;
+    logic [14:0] ctrl_word;
+    value_lo_word = '0;
+    value_hi_word = '0;
+    mask_lo_word = '0;
+    ctrl_word = '0;
+    for (int rule = 0; rule < RULES; rule++) begin
+      value_lo_word = value_lo_word | (read_rule[rule] ? value_lo[rule] : '0);
+      value_hi_word = value_hi_word | (read_rule[rule] ? value_hi[rule] : '0);
+      mask_lo_word = mask_lo_word | (read_rule[rule] ? mask_lo[rule] : '0);
+      ctrl_word = ctrl_word | (read_rule[rule] ? {rule_valid[rule], rule_class[rule], mask_hi[rule]} : '0);
+    end
+    field_value_lo <= value_lo_word;
+    field_value_hi <= value_hi_word;
+    field_mask_lo <= mask_lo_word;
+    field_ctrl <= ctrl_word;
+    field_select <= read_field;
   end
 
   always_comb begin
-    read_word = '0;
-    for (int rule = 0; rule < RULES; rule++) begin
-      if (read_addr[7:2] == 6'(rule)) begin
-        case (read_addr[1:0])
-          FIELD_VALUE_LO: read_word = value_lo[rule];
-          FIELD_VALUE_HI: read_word = {24'h0, value_hi[rule]};
-          FIELD_MASK_LO:  read_word = mask_lo[rule];
-          default:        read_word = {rule_valid[rule], 17'h0, rule_class[rule], mask_hi[rule]};
-        endcase
-      end
-    end
+    case (field_select)
+      FIELD_VALUE_LO: read_word = field_value_lo;
+      FIELD_VALUE_HI: read_word = {24'h0, field_value_hi};
+      FIELD_MASK_LO:  read_word = field_mask_lo;
+      default:        read_word = {field_ctrl[14], 17'h0, field_ctrl[13:0]};
+    endcase
   end
 
   always_ff @(posedge clk) begin
     rule_rdata <= read_word;
   end
 
-  // Match stage
+  // Match stage. Each half of the key is compared into a register of its
+  // own, and the group stage joins them, because the key's fan-out to every
+  // rule leaves no time for a 40-bit compare in the same cycle.
+  localparam int KEY_LO_W = 20;
+
   logic              m_valid;
   logic [SIDE_W-1:0] m_side;
+  logic [RULES-1:0]  m_hit_lo;
+  logic [RULES-1:0]  m_hit_hi;
   logic [RULES-1:0]  m_hit;
 
   always_ff @(posedge clk) begin
@@ -167,10 +204,14 @@ module pfe_classifier
   always_ff @(posedge clk) begin
     m_side <= in_side;
     for (int rule = 0; rule < RULES; rule++) begin
-      m_hit[rule] <= rule_valid[rule]
-                  && ((in_key ^ {value_hi[rule], value_lo[rule]}) & {mask_hi[rule], mask_lo[rule]}) == '0;
+      logic [KEY_W-1:0] differ;
+      differ = (in_key ^ {value_hi[rule], value_lo[rule]}) & {mask_hi[rule], mask_lo[rule]};
+      m_hit_lo[rule] <= differ[KEY_LO_W-1:0] == '0;
+      m_hit_hi[rule] <= rule_valid[rule] && differ[KEY_W-1:KEY_LO_W] == '0;
     end
   end
+
+  assign m_hit = m_hit_lo & m_hit_hi;
 
   // Take the first hit in each group of eight
   logic               g_valid;

@@ -12,15 +12,19 @@ module pfe_engine_idle #(
 
   localparam int COUNT_W = $clog2(SETTLE + 1);
 
-  logic             all_idle;
+  logic [FLAGS-1:0]   flags;
+  logic               all_idle;
   logic [COUNT_W-1:0] settled;
 
-  // Register the flags, which come from across the spine
+  // Register each flag as it arrives from across the spine, then combine
+  // them, so that no long wire feeds the AND
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      flags <= '0;
       all_idle <= 1'b0;
     end else begin
-      all_idle <= &idle_flags;
+      flags <= idle_flags;
+      all_idle <= &flags;
     end
   end
 

@@ -41,7 +41,8 @@ module pfe_ret_xbar
 
   logic [BANKS-1:0]    part_request [PARTS];
   logic [BANKS-1:0]    part_grant [PARTS];
-  logic [BANKS-1:0]    part_last [PARTS];
+  logic [BANKS-1:0]    part_after [PARTS];
+  logic [BANKS-1:0]    part_grant_after [PARTS];
 
   // Bank return registers at the pins
   always_ff @(posedge clk) begin
@@ -74,12 +75,30 @@ module pfe_ret_xbar
     end
   end
 
-  always_comb begin
-    for (int part = 0; part < PARTS; part++) begin
-      part_ok[part] = part_credit[part] != '0;
-      part_ok_early[part] = part_ok[part] || credit_return[part];
+  // part_ok registers that a partition has a credit, so that the
+  // allocation starts from a flop. The count's next value is selected by
+  // the late grant from terms that are ready early. The stores' choices
+  // take a copy of their own, which keeps their fan-out off the grant.
+  logic [PARTS-1:0] store_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      part_ok <= '1;
+      store_ok <= '1;
+    end else begin
+      for (int part = 0; part < PARTS; part++) begin
+        if (part_grant[part] != '0) begin
+          part_ok[part] <= part_credit[part] > CREDIT_W'(1) || credit_return[part];
+          store_ok[part] <= part_credit[part] > CREDIT_W'(1) || credit_return[part];
+        end else begin
+          part_ok[part] <= part_credit[part] != '0 || credit_return[part];
+          store_ok[part] <= part_credit[part] != '0 || credit_return[part];
+        end
+      end
     end
   end
+
+  assign part_ok_early = store_ok | credit_return;
 
   // One store per bank, returns in the quiet window are dropped
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -112,19 +131,20 @@ module pfe_ret_xbar
       end
     end
 
-    pfe_rr_arbiter #(
+    pfe_rr_mask_arbiter #(
       .WIDTH (BANKS)
     ) u_output (
-      .request    (part_request[part]),
-      .last_grant (part_last[part]),
-      .grant      (part_grant[part])
+      .request     (part_request[part]),
+      .after_last  (part_after[part]),
+      .grant       (part_grant[part]),
+      .grant_after (part_grant_after[part])
     );
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        part_last[part] <= '0;
+        part_after[part] <= '0;
       end else if (part_grant[part] != '0) begin
-        part_last[part] <= part_grant[part];
+        part_after[part] <= part_grant_after[part];
       end
     end
   end
@@ -166,11 +186,22 @@ module pfe_ret_xbar
     end
   end
 
-  // Empty when no line is held and every return credit is home
+  // Empty when no line is held and every return credit is home, registered
+  // so that the flag leaves the crossbar from a flop
+  logic empty_now;
+
   always_comb begin
-    empty = store_empty == '1 && pin_valid == '0 && out_valid == '0 && bank_release == '0;
+    empty_now = store_empty == '1 && pin_valid == '0 && out_valid == '0 && bank_release == '0;
     for (int part = 0; part < PARTS; part++) begin
-      empty = empty && part_credit[part] == CREDIT_W'(RET_CREDITS);
+      empty_now = empty_now && part_credit[part] == CREDIT_W'(RET_CREDITS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= empty_now;
     end
   end
 
@@ -178,6 +209,8 @@ module pfe_ret_xbar
   for (genvar part = 0; part < PARTS; part++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
       !(credit_return[part] && part_credit[part] == CREDIT_W'(RET_CREDITS)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      part_ok[part] == (part_credit[part] != '0) && store_ok[part] == part_ok[part]);
   end
 
 endmodule

@@ -5,12 +5,13 @@ module pfe_rr_mask_arbiter #(
 ) (
   input  logic [WIDTH-1:0] request,
   input  logic [WIDTH-1:0] after_last,
-  output logic [WIDTH-1:0] grant
+  output logic [WIDTH-1:0] grant,
+  output logic [WIDTH-1:0] grant_after
 );
 
   logic [WIDTH-1:0] request_after;
-  logic [WIDTH-1:0] first_after;
-  logic [WIDTH-1:0] first_any;
+  logic [WIDTH-1:0] below_after;
+  logic [WIDTH-1:0] below_any;
 
   // Give each bit the set of bits below it
   function automatic logic [WIDTH-1:0] below(input int index);
@@ -19,14 +20,25 @@ module pfe_rr_mask_arbiter #(
 
   assign request_after = request & after_last;
 
-  // Find the first request above the last grant, and the first overall
+  // Mark the positions that have a request below them
   always_comb begin
     for (int index = 0; index < WIDTH; index++) begin
-      first_after[index] = request_after[index] && !(|(request_after & below(index)));
-      first_any[index] = request[index] && !(|(request & below(index)));
+      below_after[index] = |(request_after & below(index));
+      below_any[index] = |(request & below(index));
     end
   end
 
-  assign grant = (|request_after) ? first_after : first_any;
+  // Take the first request above the last grant, else the first overall.
+  // The positions above the grant are the next mask, and they come from the
+  // same terms, so the caller does not decode the grant again.
+  always_comb begin
+    if (|request_after) begin
+      grant = request_after & ~below_after;
+      grant_after = below_after;
+    end else begin
+      grant = request & ~below_any;
+      grant_after = below_any;
+    end
+  end
 
 endmodule

@@ -46,6 +46,7 @@ module pfe_thread_picker
   logic [7:0]                taken_thread [PARTS];
 
   logic [PARTS-1:0][CREDIT_W-1:0] credit;
+  logic [PARTS-1:0]          credit_ok;
   logic [PARTS-1:0]          available;
   logic [PARTS-1:0]          part_grant;
   logic [PARTS-1:0]          last_part;
@@ -170,20 +171,27 @@ module pfe_thread_picker
       end
     end
 
-    // Dispatch credits
+    // Dispatch credits. credit_ok registers that one is left, which keeps
+    // the count's compare off hdr_ready.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit[part] <= CREDIT_W'(DSP_CREDITS);
+        credit_ok[part] <= 1'b1;
       end else begin
         if (taken[part] && !credit_return[part]) begin
           credit[part] <= credit[part] - CREDIT_W'(1);
         end else if (credit_return[part] && !taken[part]) begin
           credit[part] <= credit[part] + CREDIT_W'(1);
         end
+        if (taken[part]) begin
+          credit_ok[part] <= credit[part] > CREDIT_W'(1) || credit_return[part];
+        end else begin
+          credit_ok[part] <= credit[part] != '0 || credit_return[part];
+        end
       end
     end
 
-    assign available[part] = candidate_valid[part] && credit[part] != '0;
+    assign available[part] = candidate_valid[part] && credit_ok[part];
 
     // A release names a busy thread, and a pick a free one
     assert property (@(posedge clk) disable iff (!rst_n)
@@ -192,6 +200,8 @@ module pfe_thread_picker
       !(taken[part] && (candidate_bits & busy[part]) != '0));
     assert property (@(posedge clk) disable iff (!rst_n)
       !(credit_return[part] && credit[part] == CREDIT_W'(DSP_CREDITS)));
+    assert property (@(posedge clk) disable iff (!rst_n)
+      credit_ok[part] == (credit[part] != '0));
   end
 
   // Rotate over partitions

@@ -13,7 +13,7 @@ module pfe_voq #(
   input  logic              pop,
 
   output logic [DATA_W-1:0] head,
-  output logic              not_empty
+  output logic [$clog2(DEPTH+1)-1:0] count
 );
 
   localparam int PTR_W = $clog2(DEPTH);
@@ -21,20 +21,16 @@ module pfe_voq #(
 
   logic [PTR_W-1:0]   write_ptr;
   logic [PTR_W-1:0]   read_ptr;
-  logic [COUNT_W-1:0] count;
   logic [DATA_W-1:0]  entry [DEPTH];
   logic               full;
 
-  // Pointers and occupancy. not_empty is a register of its own, because the
-  // allocator's one-cycle decision starts from it.
+  // Pointers and occupancy
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_ptr <= '0;
       read_ptr <= '0;
       count <= '0;
-      not_empty <= 1'b0;
     end else begin
-      not_empty <= push || count > COUNT_W'(pop);
       if (push) begin
         write_ptr <= write_ptr + PTR_W'(1);
       end
@@ -74,6 +70,6 @@ module pfe_voq #(
 
   // The credit loop never lets a queue overflow or underflow
   assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && !not_empty));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
 
 endmodule

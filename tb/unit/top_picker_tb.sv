@@ -231,7 +231,7 @@ module top_picker_tb;
     credit_latency = 1000000;
     restart();
     hdr_valid = 1'b1;
-    repeat (30) @(negedge clk);
+    repeat (PARTS * DSP_CREDITS + 6) @(negedge clk);
     hdr_valid = 1'b0;
     wanted = new [PARTS * DSP_CREDITS];
     for (int index = 0; index < PARTS * DSP_CREDITS; index++) begin

@@ -220,6 +220,13 @@ module top_xbar_tb;
     end
   end
 
+  // Bank credits held by each bank
+  logic [$clog2(BANK_CREDITS+1)-1:0] bank_credit [BANKS];
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
+    assign bank_credit[bank] = u_req.g_output[bank].credit;
+  end
+
   // Sample the engine's outputs of the cycle that ends at this edge
   always @(posedge clk) begin
     int now;
@@ -228,8 +235,8 @@ module top_xbar_tb;
     if (counting) begin
       window_cycles++;
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (BANK_CREDITS - int'(u_req.bank_credit[bank]) > bank_credit_max) begin
-          bank_credit_max = BANK_CREDITS - int'(u_req.bank_credit[bank]);
+        if (BANK_CREDITS - int'(bank_credit[bank]) > bank_credit_max) begin
+          bank_credit_max = BANK_CREDITS - int'(bank_credit[bank]);
         end
       end
     end
