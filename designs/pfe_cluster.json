@@ -50,6 +50,7 @@
       "rtl/top/pfe_ret_store.sv",
       "rtl/top/pfe_ret_xbar.sv",
       "rtl/top/pfe_rr_arbiter.sv",
+      "rtl/top/pfe_rr_mask_arbiter.sv",
       "rtl/top/pfe_spine_port.sv",
       "rtl/top/pfe_spine_stage.sv",
       "rtl/top/pfe_tap.sv",

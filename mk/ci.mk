@@ -3,7 +3,7 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-quick ci-function ci-layout ci-early
+.PHONY: ci ci-quick ci-function ci-layout ci-early designs-check
 
 # Run the function checks and the layout side by side
 ci:
@@ -14,7 +14,7 @@ ci:
 	@echo "ci: all steps passed"
 
 # Reference model, vectors and the floorplan checker's own case
-ci-quick:
+ci-quick: designs-check
 	$(MAKE) model-test
 	$(MAKE) vectors CHECK=1
 	$(MAKE) test-check-floorplan
@@ -34,3 +34,13 @@ ci-layout:
 ci-early:
 	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_cluster.toml --early $(LAYOUT_CLUSTER_DIR)/8_detail_place.def --out $(CI_DIR)/pfe_cluster.early
 	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_top.toml --early $(LAYOUT_TOP_DIR)/8_detail_place.def --out $(CI_DIR)/pfe_top.early
+
+# Hold the design descriptions' RTL lists to the RTL folders
+designs-check:
+	@python3 -c 'import json, sys; \
+	rtl = sys.argv[1].split(); \
+	top = json.load(open("designs/pfe_top.json"))["files"]; \
+	bench = json.load(open("designs/pfe_cluster.json"))["bench"]["files"]; \
+	bad = [name for name in rtl if name not in top or name not in bench]; \
+	print("design files: " + ("missing " + " ".join(bad) if bad else "every RTL file listed")); \
+	sys.exit(1 if bad else 0)' "$(TOP_RTL_FILES)"
