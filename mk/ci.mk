@@ -40,7 +40,8 @@ designs-check:
 	@python3 -c 'import json, sys; \
 	rtl = sys.argv[1].split(); \
 	top = json.load(open("designs/pfe_top.json"))["files"]; \
-	bench = json.load(open("designs/pfe_cluster.json"))["bench"]["files"]; \
+	cluster = json.load(open("designs/pfe_cluster.json")); \
+	bench = cluster["files"] + cluster["bench"]["files"]; \
 	bad = [name for name in rtl if name not in top or name not in bench]; \
 	print("design files: " + ("missing " + " ".join(bad) if bad else "every RTL file listed")); \
 	sys.exit(1 if bad else 0)' "$(TOP_RTL_FILES)"
