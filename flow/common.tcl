@@ -16,19 +16,33 @@ if {[info exists ::env(PARTITION_DIR)]} {
   read_lef $::env(PARTITION_DIR)/$partition.lef
 }
 
-# Libraries of one corner, the slow one unless CORNER names another
-set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
-    set pattern [string map [list * ${vt}_${corner}_nldm] $group]
-    read_liberty $lib_dir/asap7sc7p5t_$pattern.lib.gz
-  }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+# Libraries of each corner in CORNERS, the slow one alone by default.
+# CORNER names the one corner of a timing view's session.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners $::env(CORNER)
+} else {
+  set corners SS
 }
-read_liberty $lib_dir/$sram_cell.lib
-if {[info exists ::env(PARTITION_DIR)]} {
-  read_liberty $::env(PARTITION_DIR)/${partition}_$corner.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+set lib_dir $platform_dir/lib/NLDM
+foreach corner_name $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner_name] : {}}]
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_*_211120 INVBUF_*_220122 OA_*_211120 SIMPLE_*_211120} {
+      set pattern [string map [list * ${vt}_${corner_name}_nldm] $group]
+      read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_$pattern.lib.gz
+    }
+    read_liberty {*}$corner_option $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner_name}_nldm_220123.lib
+  }
+  read_liberty {*}$corner_option $lib_dir/$sram_cell.lib
+  if {[info exists ::env(PARTITION_DIR)]} {
+    read_liberty {*}$corner_option $::env(PARTITION_DIR)/${partition}_$corner_name.lib
+  }
 }
 
 proc matches_any {name patterns} {
@@ -40,8 +54,13 @@ proc matches_any {name patterns} {
   return 0
 }
 
+# Load a stage's database, then the tool's own settings, if the make
+# include names a file of them, since some are kept in the database
 proc load_stage {name} {
   read_db $::layout_dir/$name.odb
+  if {[info exists ::env(LAYOUT_HOOK)] && $::env(LAYOUT_HOOK) ne ""} {
+    source $::env(LAYOUT_HOOK)
+  }
 }
 
 proc save_stage {name} {
@@ -58,4 +77,8 @@ proc read_constraints {} {
     set_layer_rc -layer $layer -resistance $resistance
   }
   set_dont_use $::dont_use
+
+  # The platform prices clock wires at 51 ohm/um, nearly three times the
+  # M5 on which the tree is routed
+  set_wire_rc -clock -layer $::clock_wire_layer
 }

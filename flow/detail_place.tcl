@@ -22,6 +22,5 @@ foreach command {
 } {
   tee -file $report_dir/place.rpt -append $command
 }
-report_failing_paths -max_count 200 -file $report_dir/failing_paths.json
 
 save_stage 8_detail_place

@@ -133,8 +133,13 @@ for {set core 0} {$core < 6} {incr core} {
     -region [format "%s:%.2f-%.2f" $outer_edge $begin $end]
 }
 
-# Clock in the middle of the spine edge, the rest of the spine ports beside it
-place_pin -pin_name $clock_pin -layer $pin_layer -location [list [expr {$width / 2}] 0]
+# Clock in the middle of the spine edge on an M5 track, the rest of the
+# spine ports beside it
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+set track_x0 [expr {double([lindex [$track_grid getGridX] 0]) / $dbu}]
+set track_pitch [expr {double([lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]) / $dbu}]
+set clock_x [expr {$track_x0 + round(($width / 2 - $track_x0) / $track_pitch) * $track_pitch}]
+place_pin -pin_name $clock_pin -layer $pin_layer -location [list $clock_x 0]
 set spine_split [expr {$width / 2}]
 set template_end [expr {$macro_width + $halo_x + 1.0}]
 set west_names {}
@@ -160,9 +165,21 @@ set_io_pin_constraint -pin_names $west_names \
   -region [format "%s:%.2f-%.2f" $spine_edge $template_end [expr {$spine_split - 1.0}]]
 set_io_pin_constraint -pin_names $east_names \
   -region [format "%s:%.2f-%.2f" $spine_edge [expr {$spine_split + 1.0}] [expr {$width - 1.0}]]
+# Keep the pins clear of the M5 supply straps, which the grid stage runs to
+# the die edge, and of the via stacks under them. The pin placer does not
+# see the straps, since they come later.
+lassign $strap_m5 strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+set strap_excludes {}
+for {set x $strap_offset} {$x < $width} {set x [expr {$x + $strap_pitch}]} {
+  foreach edge [list $outer_edge $spine_edge] {
+    lappend strap_excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0, $x - $strap_clearance)}] \
+      [expr {min($width, $x + $strap_span + $strap_clearance)}]]
+  }
+}
 place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance $pin_spacing_tracks \
   -min_distance_in_tracks -exclude left:* -exclude right:* \
-  -exclude [format "%s:0-%.2f" $spine_edge $template_end]
+  -exclude [format "%s:0-%.2f" $spine_edge $template_end] {*}$strap_excludes
 
 report_design_area
 save_stage 1_floorplan

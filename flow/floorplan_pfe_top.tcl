@@ -93,8 +93,13 @@ foreach bterm [$block getBTerms] {
 }
 puts "core port pins: $core_count"
 
-# Clock in the southwest corner, above the partition's own layers
-place_pin -pin_name $clock_pin -layer $clock_pin_layer -location [list $clock_pin_x 0]
+# Clock in the southwest corner on an M7 track, above the partition's own
+# layers
+set track_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $clock_pin_layer]]
+set track_x0 [expr {double([lindex [$track_grid getGridX] 0]) / $dbu}]
+set track_pitch [expr {double([lindex [$track_grid getGridX] 1] - [lindex [$track_grid getGridX] 0]) / $dbu}]
+set clock_x [expr {$track_x0 + round(($clock_pin_x - $track_x0) / $track_pitch) * $track_pitch}]
+place_pin -pin_name $clock_pin -layer $clock_pin_layer -location [list $clock_x 0]
 
 # Bank ports on the east end of the spine, the rest on the west end
 set spine_low [expr {$edge_margin + $part_height + 1.0}]

@@ -4,7 +4,9 @@ source [file dirname [info script]]/common.tcl
 load_stage 4_scan_swap
 read_constraints
 
-# Cap the cell density between facing macro pin edges
+# Cap the cell density between facing macro pin edges, and in the mouth
+# of each channel below the macros, where the pin wires turn into the
+# logic
 if {$channel_density > 0} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -19,7 +21,7 @@ if {$channel_density > 0} {
       set gap [expr {[$right xMin] - [$left xMax]}]
       if {$gap > 0 && $gap < 30 * $dbu && [$left yMin] == [$right yMin]} {
         create_blockage -max_density [expr {int($channel_density * 100)}] -region [list \
-          [expr {double([$left xMax]) / $dbu}] [expr {double([$left yMin]) / $dbu}] \
+          [expr {double([$left xMax]) / $dbu}] [expr {double([$left yMin]) / $dbu - $channel_mouth}] \
           [expr {double([$right xMin]) / $dbu}] [expr {double([$right yMax]) / $dbu}]]
       }
     }
@@ -113,6 +115,12 @@ set scan_enable_net [get_nets [[[[ord::get_db_block] findBTerm scan_en] getNet] 
 set_dont_touch $scan_enable_net
 global_placement -timing_driven -routability_driven -density $place_density
 unset_dont_touch $scan_enable_net
+
+# Drop the channel blockages once they have guided the placement. They
+# cover the taps, which detailed placement would then report as illegal.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Drop the spine regions once they have guided the placement. Repair and
 # legalization treat a region as closed to other cells, and would move the

@@ -3,7 +3,8 @@
 set design pfe_cluster
 set sram_cell fakeram7_64x256
 set layer_resistance {}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+# Clock gates may be sized in SLVT only, the threshold voltage of the tree
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L ICG*DC* DFFHQx4* DFFLQx4*}
 
 # Floorplan. The outline keeps the 245 x 118 um first estimate's shape and
 # grows by 15% over the scan-swapped cell area for repair and the tree.
@@ -13,7 +14,9 @@ set width_to_height 2.076
 set pin_channel 15.0
 set outer_band 12.0
 set template_gap 10.0
-set macro_halo {0.5 1.08}
+# The halo leaves 2 um beside each macro's pin edge free of cells, where the
+# global route overflowed on the M4 pin escapes with 0.5 um
+set macro_halo {2.0 1.08}
 set template_pattern {*templ*}
 set buffer_index_regexp {\[(\d+)\]}
 set outer_edge top
@@ -24,6 +27,7 @@ set spine_east_pins {req_* ret_*}
 set clock_pin clk
 set pin_layer M5
 set pin_spacing_tracks 2
+set strap_clearance 0.2
 set signal_layers M2-M6
 
 # Power grid
@@ -45,10 +49,33 @@ set sync_first_stage_patterns {*sync*stage\[0\]*}
 set scan_band 2.0
 set lockup_cell DLLx1_ASAP7_75t_R
 
-# Global placement
-set place_density 0.70
-set channel_density 0
+# Global placement. At a density of 0.70 the logic piled up in the middle
+# and in the pin channels, and the global route overflowed there. The
+# channels between facing pin edges, and their mouths below the macros,
+# are held to 40% cells.
+set place_density 0.60
+set channel_density 0.4
+set channel_mouth 12.0
 
 # Repair
+set direct_ports {}
 set scan_enable_fanout 32
-set repair_setup_margin 0.0
+# Repair keeps 10 ps of setup in hand, which the extracted wires took from
+# the port paths after routing
+set repair_setup_margin 10.0
+
+# Clock tree. BUFx16f in SLVT holds the slew at the registers near 50 ps at
+# SS, under the 60 ps limit, with one level fewer than BUFx12f.
+set clock_wire_layer M5
+set clock_buffer BUFx16f_ASAP7_75t_SL
+# Hold repair keeps 6 ps in hand, since hold inside a partition reads a few
+# ps worse in flat timing of both levels than in the partition alone
+set hold_margin 6
+
+# Routing. The clock trunks keep to M4 and above, and every layer keeps a
+# quarter of its capacity for the detailed router.
+set clock_layers M4-M6
+set layer_adjustment 0.25
+# Each threshold voltage has its own implant, so each has its own fillers
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

@@ -6,7 +6,8 @@ set sram_cell fakeram7_64x256
 # The platform gives M8 and M9 no resistance, which stops grid analysis:
 # take the extraction rules' values
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*}
+# Clock gates may be sized in SLVT only, the threshold voltage of the tree
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_L ICG*DC* DFFHQx4* DFFLQx4*}
 
 # Floorplan
 set channel_width 10.0
@@ -72,5 +73,21 @@ set spine_regions {
 }
 
 # Repair
+set direct_ports {core_*}
 set scan_enable_fanout 32
 set repair_setup_margin 0.0
+
+# Clock tree. The trunk's upper levels run on M6 and M7, which have the
+# least resistance under the mesh.
+set clock_wire_layer M5
+set clock_layers M6-M7
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set trunk_buffer INVx13_ASAP7_75t_SL
+set trunk_spacing 70.0
+set trunk_inset 3.0
+set hold_margin 5
+
+# Routing
+set layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

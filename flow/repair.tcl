@@ -6,6 +6,17 @@ load_stage 6_scan_stitch
 read_constraints
 estimate_parasitics -placement
 
+# Leave the direct ports as plain wires to the partition pins straight
+# beside them, for good. The die edge has no rows, so a buffer or repeater
+# there would stand in the spine and drag each wire across a partition.
+if {[llength $direct_ports] > 0} {
+  set_dont_touch [get_nets -of_objects [get_ports $direct_ports]]
+}
+
+# Give every other port a buffer of its own beside its pin, which sign-off
+# asks of each port that switches
+buffer_ports -inputs -outputs
+
 # Build the scan enable tree with the slew and load repair
 set_max_fanout $scan_enable_fanout [get_ports scan_en]
 repair_design
@@ -14,12 +25,7 @@ repair_design
 # every mode but shift, whose 4 ns cycle the tree meets, while the flow
 # constraints time it at the functional clock and would have the repair
 # rebuild it many times over.
-set tree_nets {}
-foreach level [scan_enable_levels] {
-  foreach net $level {
-    lappend tree_nets [get_nets [$net getName]]
-  }
-}
+set tree_nets [scan_enable_nets]
 set_dont_touch $tree_nets
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_dont_touch $tree_nets

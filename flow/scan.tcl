@@ -267,3 +267,14 @@ proc scan_enable_levels {} {
   }
   return $levels
 }
+
+# Timing nets of the scan enable tree
+proc scan_enable_nets {} {
+  set nets {}
+  foreach level [scan_enable_levels] {
+    foreach net $level {
+      lappend nets [get_nets [$net getName]]
+    }
+  }
+  return $nets
+}
