@@ -15,6 +15,9 @@ SYNTH_VERSION = $(shell $(SYNTH) --version 2>&1)
 LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 LAYOUT_VERSION = $(shell laypnr --version 2>&1)
 
+# Settings of the place-and-route tool's own, sourced after each database load
+LAYOUT_HOOK := tools/layout_hook.tcl
+
 # Simulation
 SIM := poppy sim --threads $(SIM_THREADS)
 SIM_VERILATE := poppy verilate
