@@ -48,13 +48,13 @@ set_input_delay {*}$clk_outside -min 0 $spine_inputs
 set_output_delay {*}$clk_outside -max 400 $spine_outputs
 set_output_delay {*}$clk_outside -min 0 $spine_outputs
 
-# Repair times the test pins at the functional period. Give them no outside
-# delay there, so that it builds their trees and mends the shift hold paths
-# without chasing a budget that only shift has to meet.
+# Repair times the test inputs at the functional period. Give them no
+# outside delay there, so that it builds their trees and mends the shift
+# hold paths without chasing a budget that only shift has to meet. The scan
+# outputs keep their budget, which the functional modes hold them to.
 if {$::pfe_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode scan_in*}]
     set_input_delay {*}$clk_outside -max 0 $test_inputs
-    set_output_delay {*}$clk_outside -max 0 [get_ports scan_out*]
 }
 
 # Core ports

@@ -104,11 +104,6 @@ set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
 # the same share of the cycle, half, so that the chains stay timed there.
 if {$::pfe_mode eq "shift"} {
     set scan_budget 2000.0
-} elseif {$::pfe_mode eq "flow"} {
-    # Repair times the scan pins at the functional period. Give them no
-    # outside delay there, so that it builds their trees and mends the shift
-    # hold paths without chasing a budget that only shift has to meet.
-    set scan_budget 0.0
 } else {
     set scan_budget [expr {$clk_period / 2}]
 }
@@ -117,6 +112,13 @@ set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
+
+# Repair times the scan inputs at the functional period. Give them no
+# outside delay there, so that it builds their trees and mends the shift
+# hold paths without chasing a budget that only shift has to meet.
+if {$::pfe_mode eq "flow"} {
+    set_input_delay {*}$clk_outside -max 0 $scan_inputs
+}
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
 # Reset pins assert asynchronously and are released through a synchronizer,
