@@ -88,9 +88,12 @@ into one queue per bank (``VOQ_DEPTH`` entries each), so that a request to a
 busy bank never holds up a request to an idle one. Each cycle a separable
 allocator, round-robin at both stages, grants at most one request per
 partition and one per bank. A grant also needs a credit of its bank, which
-stands for a free entry in that bank's return store. The granted request goes
-out on ``bank_req_`` with the tag ``{partition, request tag}``, and the
-partition gets its request credit back.
+stands for a free entry in that bank's return store. The grants and each
+partition's offered entry are registered beside the allocator (the issue
+register), since the bank pins lie far from it, and the cycle after, the
+granted request goes out on ``bank_req_`` from the bank port register with
+the tag ``{partition, request tag}``. The partition gets its request credit
+back at the grant.
 
 The bank of a line address is the XOR of all eight 3-bit groups of the 24-bit
 address. With an index of line bits [2:0] XOR [5:3] only, packets that start
@@ -499,17 +502,17 @@ which costs a 271-bit return store entry in every bank).
      - 0.083
      - 10
      - 4
-     - 0.60% of cycles
+     - 1.14% of cycles
    * - ``BANK_CREDITS``
      - 0.5
-     - 9
+     - 10
      - 8
-     - 19.6% of cycles
+     - 28.6% of cycles
    * - ``RET_CREDITS``
      - 0.67
      - 10
      - 10
-     - 0.04% of cycles
+     - 0.05% of cycles
    * - ``DSP_CREDITS``
      - 0.17
      - 18 to 22
@@ -518,19 +521,26 @@ which costs a 271-bit return store entry in every bank).
 
 Round trips are for the west column at the mean bank latency, and the
 figures come from the simulation on random handles (``make model-queues``,
-commit d391938). Bank credits miss the 10% allowance, and the allowance alone
-would choose 9. The design keeps 8, because one header per cycle holds on
-random, 2 KB aligned and 256-byte aligned handles, and a request that finds
-its bank without a credit waits in its queue, whose credits are exhausted in
-only 0.6% of cycles. A ninth credit would cost another 2,168 flops at a top
-that is near its cell bar. The dispatch credit loop runs from the pick
+run r04). A bank credit taken by a grant comes back 5 + L cycles later, L
+being the bank's latency: the issue register, the bank port register, the
+latency, the return store's input register, its registered choice and the
+release register. Bank credits miss the 10% allowance, and the allowance
+alone would choose 10. The design keeps 8, because one header per cycle
+holds on random, 2 KB aligned and 256-byte aligned handles, and a request
+that finds its bank without a credit waits in its queue. Since the issue
+register lengthened the bank credit loop, the request credits behind those
+queues are empty in 1.14% of cycles, which misses their 1% allowance; with
+9 bank credits they would be empty in 0.60%. A ninth credit would cost
+another 2,168 flops at a top that is above its cell estimate, and the miss
+costs no dispatch rate, so it stands as a known miss of the depth rule. The
+dispatch credit loop runs from the pick
 through the parser, classifier and spine to the expander, which frees its
 entry when the header starts expanding, and back through the spine: 18, 20
 and 22 cycles for the west, middle and east columns. At one header in six
 per partition, 4 credits left the east column one cycle of slack, and a
 workload run with the earlier, longer loop dispatched only 896 headers per
-1000 cycles, so the design carries 6. Mean line latency from request to consumption is
-20.5 cycles, and 46 cycles at the 99.9th percentile. The
+1000 cycles, so the design carries 6. Mean line latency from request to
+consumption is 22.3 cycles, and 51 cycles at the 99.9th percentile. The
 testbench checks that no credit count or queue goes below empty or above
 full, and the workload run measures sustained dispatch.
 

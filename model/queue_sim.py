@@ -20,6 +20,7 @@ LATENCY_MIN = 2
 LATENCY_MAX = 8
 WRITE_QUEUE_DEPTH = 2
 EXPAND_CYCLES = 2
+GRANT_TO_BANK = 2
 WHEEL = 64
 
 # Depths in the package
@@ -299,9 +300,10 @@ def simulate(config):
             if measuring:
                 granted += 1
 
-            # The bank sees the request a cycle after the grant and returns
-            # it 2 to 8 cycles later, at most one line per cycle.
-            requested = cycle + 1
+            # The bank sees the request two cycles after the grant (issue
+            # and port registers) and returns it 2 to 8 cycles later, at most
+            # one line per cycle.
+            requested = cycle + GRANT_TO_BANK
             returned = requested + LATENCY_MIN + randrange(LATENCY_MAX - LATENCY_MIN + 1)
             if returned in booked[bank]:
                 free = [when for when in range(requested + LATENCY_MIN, requested + LATENCY_MAX + 1)
@@ -523,7 +525,7 @@ def round_trips():
     mean_latency = (LATENCY_MIN + LATENCY_MAX) / 2
     return {
         "voq": 6 + 2 * stages,
-        "bank": 4 + mean_latency,
+        "bank": 3 + GRANT_TO_BANK + mean_latency,
         "return": 6 + 2 * stages,
     }
 

@@ -190,6 +190,37 @@ module pfe_req_xbar
     end
   end
 
+  // Issue registers. The bank pins are far from the allocator, so the grants
+  // and each partition's offered entry are registered beside it, and the port
+  // registers select the entry for their bank. A partition can only be
+  // granted the bank it offered. The extra cycle makes the bank credit loop
+  // 5 + L.
+  logic [PARTS-1:0]   issue_grant [BANKS];
+  logic [ENTRY_W-1:0] issue_entry [PARTS];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        issue_grant[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        issue_grant[bank] <= bank_grant[bank];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int part = 0; part < PARTS; part++) begin
+      logic [ENTRY_W-1:0] entry;
+      entry = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        entry = entry | (input_choice[part][bank] ? head[part][bank] : '0);
+      end
+      issue_entry[part] <= entry;
+    end
+  end
+
   // Bank port registers. Each holds the complement of its port, so that the
   // flop's inverted output drives the pin with no cell between them, and
   // nothing else loads it.
@@ -202,7 +233,7 @@ module pfe_req_xbar
       bank_req_valid_n <= '1;
     end else begin
       for (int bank = 0; bank < BANKS; bank++) begin
-        bank_req_valid_n[bank] <= bank_grant[bank] == '0;
+        bank_req_valid_n[bank] <= issue_grant[bank] == '0;
       end
     end
   end
@@ -214,8 +245,8 @@ module pfe_req_xbar
       entry = '0;
       source = '0;
       for (int part = 0; part < PARTS; part++) begin
-        entry = entry | (bank_grant[bank][part] ? head[part][bank] : '0);
-        source = source | (bank_grant[bank][part] ? PART_W'(part) : '0);
+        entry = entry | (issue_grant[bank][part] ? issue_entry[part] : '0);
+        source = source | (issue_grant[bank][part] ? PART_W'(part) : '0);
       end
       bank_req_addr_n[bank*ADDR_W +: ADDR_W] <= ~entry[TAG_W +: ADDR_W];
       bank_req_tag_n[bank*BANK_TAG_W +: BANK_TAG_W] <= ~{source, entry[TAG_W-1:0]};
@@ -240,7 +271,7 @@ module pfe_req_xbar
   // Empty when no queue holds an entry and every bank credit is home,
   // registered here so that the flag leaves the crossbar from a flop. A
   // request at a bank port holds a bank credit, so the port registers need
-  // no load of their own for this.
+  // no load of their own for this, and neither do the issue registers.
   logic empty_now;
 
   always_comb begin

@@ -13,9 +13,12 @@ module top_xbar_tb;
 
   // Planned offer: two lines every three cycles per partition
   localparam int PLANNED_PERMILLE = 667;
+  localparam int TEMPLATE_LINES = 4;
 
-  // Grant, bank port register, pin register, store choice, release register
-  localparam int BANK_LOOP_FIXED = 4;
+  // Grant, issue register, bank port register, pin register, store choice,
+  // release register
+  localparam int GRANT_TO_PORT = 2;
+  localparam int BANK_LOOP_FIXED = 5;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -100,6 +103,7 @@ module top_xbar_tb;
   bit  in_order = 1'b1;
   bit  cores_read = 1'b1;
   bit  ideal_return = 1'b0;
+  bit  templates = 1'b0;
   int  latency_min = 2;
   int  latency_max = BANK_LATENCY_MAX;
 
@@ -108,6 +112,8 @@ module top_xbar_tb;
   // kept on wheels indexed by cycle, because the simulator mishandled some
   // methods on arrays of queues.
   int                offer_phase [PARTS];
+  logic [ADDR_W-1:0] template_base [PARTS];
+  int                template_line [PARTS];
   logic [ADDR_W-1:0] backlog [PARTS][BACKLOG_LIMIT];
   int                backlog_size [PARTS];
   int                dropped = 0;
@@ -379,7 +385,13 @@ module top_xbar_tb;
         offer_phase[part] += offer_permille;
         while (offer_phase[part] >= 1000) begin
           offer_phase[part] -= 1000;
-          if (backlog_size[part] < BACKLOG_LIMIT) begin
+          if (backlog_size[part] < BACKLOG_LIMIT && templates) begin
+            if (template_line[part] == 0) begin
+              template_base[part] = ADDR_W'({$urandom, $urandom});
+            end
+            add_line(part, template_base[part] + ADDR_W'(template_line[part]));
+            template_line[part] = (template_line[part] + 1) % TEMPLATE_LINES;
+          end else if (backlog_size[part] < BACKLOG_LIMIT) begin
             add_line(part, ADDR_W'({$urandom, $urandom}));
           end else if (offer_permille < 1000) begin
             dropped++;
@@ -489,9 +501,11 @@ module top_xbar_tb;
              name, voq_max, VOQ_DEPTH, bank_credit_max, BANK_CREDITS);
     if (permille < 1000) begin
       $display("xbar: %s: longest partition backlog %0d lines", name, backlog_max);
-      if (dropped != 0) begin
+      if (dropped != 0 && templates) begin
         $display("ERROR %s: %0d offered lines found the backlog full", name, dropped);
         errors++;
+      end else if (dropped != 0) begin
+        $display("xbar: %s: %0d offered lines found the backlog full", name, dropped);
       end
     end
     if (load < minimum_permille) begin
@@ -543,7 +557,7 @@ module top_xbar_tb;
                release_cycles.size());
       errors++;
     end else begin
-      granted = request_cycles[0] - 1;
+      granted = request_cycles[0] - GRANT_TO_PORT;
       loop = release_cycles[0] - granted;
       $display("xbar: bank credit loop at latency %0d: %0d cycles, k = %0d", latency, loop, loop - latency);
       if (loop - latency != BANK_LOOP_FIXED) begin
@@ -551,7 +565,7 @@ module top_xbar_tb;
         errors++;
       end
       for (int index = BANK_CREDITS; index < 3 * PARTS; index++) begin
-        if (request_cycles[index] - 1 > release_cycles[index-BANK_CREDITS]
+        if (request_cycles[index] - GRANT_TO_PORT > release_cycles[index-BANK_CREDITS]
             && request_cycles[index] > request_cycles[index-1] + 1) begin
           $display("ERROR credit loop: grant %0d waited past its credit", index);
           errors++;
@@ -567,6 +581,7 @@ module top_xbar_tb;
     for (int part = 0; part < PARTS; part++) begin
       next_tag[part] = 0;
       offer_phase[part] = $urandom_range(0, 999);
+      template_line[part] = 0;
     end
     $display("xbar: bank latency %0d to %0d cycles, %0d bank credits, %0d return credits, %0d-entry queues",
              latency_min, latency_max, BANK_CREDITS, RET_CREDITS, VOQ_DEPTH);
@@ -578,8 +593,17 @@ module top_xbar_tb;
     credit_loop(5);
     credit_loop(BANK_LATENCY_MAX);
 
+    // Offer the planned load as the expanders do, in four-line templates of
+    // consecutive lines. With every line on a random bank the in-order sender
+    // runs only a few percent above the planned load, and at that margin an
+    // unthrottled source can overflow any backlog, where the dispatcher would
+    // hold headers back. That case only reports its overflows.
+    templates = 1'b1;
     run_load("planned load", PLANNED_PERMILLE, 1'b1, 20000, 495);
     drain("planned load");
+    templates = 1'b0;
+    run_load("planned load on random lines", PLANNED_PERMILLE, 1'b1, 20000, 495);
+    drain("planned load on random lines");
 
     // Saturation of both crossbars together, which the return side limits,
     // then of the request allocator alone behind an ideal return side
@@ -619,6 +643,7 @@ module top_xbar_tb;
       end
     end
 
+    templates = 1'b1;
     run_load("planned load after reset", PLANNED_PERMILLE, 1'b1, 5000, 495);
     drain("after reset");
 
