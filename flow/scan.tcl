@@ -194,7 +194,8 @@ proc add_lockup {name after_inst in_net} {
   return $latch
 }
 
-# Drive an output port from a net, removing a tie cell left on its old net
+# Drive an output port from a net, removing the tie cell and buffers that
+# drove its old net
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
@@ -202,15 +203,38 @@ proc drive_port {name net} {
   $bterm disconnect
   $bterm connect $net
   if {$old_net ne "NULL" && $old_net ne $net} {
-    foreach iterm [$old_net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match TIE* [[$inst getMaster] getName]] && [llength [$old_net getITerms]] == 1} {
-        odb::dbInst_destroy $inst
+    remove_unloaded $old_net
+  }
+}
+
+# Remove a net that nothing reads, with the tie cells, buffers and
+# inverters that drive it, and go on up their inputs. Synthesis may put
+# buffers between a tied port and its tie cell, so one cell is not enough.
+proc remove_unloaded {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    if {![regexp {^(TIE|BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs [$pin getNet]
       }
     }
-    if {[llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
-      odb::dbNet_destroy $old_net
-    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    remove_unloaded $input
   }
 }
 
