@@ -1,7 +1,7 @@
 # Fill and final database
 
 source [file dirname [info script]]/common.tcl
-load_stage 11_detail_route
+load_stage 12_eco
 
 # Fill every gap in the rows and tie the fillers to the supplies
 filler_placement $fill_cells
@@ -13,7 +13,7 @@ report_design_area
 # drop the router's patches
 set final_dir $::env(FINAL_DIR)
 file mkdir $final_dir
-save_stage 12_final
+save_stage 13_final
 write_db $final_dir/$design.odb
 write_def $final_dir/$design.def
 write_verilog -remove_cells $fill_cells $final_dir/$design.v

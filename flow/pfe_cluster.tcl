@@ -72,6 +72,11 @@ set clock_buffer BUFx16f_ASAP7_75t_SL
 # ps worse in flat timing of both levels than in the partition alone
 set hold_margin 6
 
+# Timing ECO on the routed partition. Detailed routing took up to 8 ps of
+# hold from the fast corner (run r04), so the ECO keeps 8 ps in hand.
+set eco_hold_margin 8
+set eco_setup_margin 5.0
+
 # Routing. The clock trunks keep to M4 and above, and every layer keeps a
 # quarter of its capacity for the detailed router.
 set clock_layers M4-M6

@@ -87,6 +87,10 @@ set trunk_spacing 70.0
 set trunk_inset 3.0
 set hold_margin 5
 
+# Timing ECO on the routed top
+set eco_hold_margin 5
+set eco_setup_margin 0.0
+
 # Routing
 set layer_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L

@@ -1,7 +1,7 @@
 # Abstract and timing views
 
 source [file dirname [info script]]/common.tcl
-load_stage 12_final
+load_stage 13_final
 
 # Time the views on the routed parasitics, with the tree as built and
 # without the port driving cells, which would be counted into every arc

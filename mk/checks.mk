@@ -6,7 +6,7 @@ CHECKS_RUN = FLOW_HOME=$(FLOW_HOME) $(CHECKS_PYTHON)
 CHECKS_CASES := tests/cases/checks
 
 # Latest stage of a level's layout: the routed one once it exists
-latest_db = $(firstword $(wildcard $(BUILD)/$(1)/layout/12_final.odb) $(BUILD)/$(1)/layout/8_detail_place.odb)
+latest_db = $(firstword $(wildcard $(BUILD)/$(1)/layout/13_final.odb) $(BUILD)/$(1)/layout/8_detail_place.odb)
 latest_def = $(firstword $(wildcard $(BUILD)/$(1)/final/$(1).def) $(BUILD)/$(1)/layout/8_detail_place.def)
 
 # Scan shift on the stitched netlists

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 LAYOUT_STAGES := 1_floorplan 2_pdn 3_tap 4_scan_swap 5_global_place 6_scan_stitch 7_repair 8_detail_place \
-  9_cts 10_global_route 11_detail_route 12_final
+  9_cts 10_global_route 11_detail_route 12_eco 13_final
 
 # Tcl file of the router's own settings, which the tool include may name;
 # each stage sources it after loading its database
@@ -35,7 +35,8 @@ layout_scripts = $(if $(filter 1_floorplan,$(2)),flow/floorplan_$(1).tcl) \
   $(if $(filter 9_cts,$(2)),flow/cts.tcl flow/clock_tree_$(1).tcl) \
   $(if $(filter 10_global_route,$(2)),flow/global_route.tcl) \
   $(if $(filter 11_detail_route,$(2)),flow/detail_route.tcl) \
-  $(if $(filter 12_final,$(2)),flow/final.tcl) \
+  $(if $(filter 12_eco,$(2)),flow/eco.tcl flow/scan.tcl) \
+  $(if $(filter 13_final,$(2)),flow/final.tcl) \
   flow/common.tcl flow/$(1).tcl
 
 # Stage whose database each stage reads
@@ -49,12 +50,13 @@ layout_previous_8_detail_place := 7_repair
 layout_previous_9_cts := 8_detail_place
 layout_previous_10_global_route := 9_cts
 layout_previous_11_detail_route := 10_global_route
-layout_previous_12_final := 11_detail_route
+layout_previous_12_eco := 11_detail_route
+layout_previous_13_final := 12_eco
 
 # Environment of each stage: both corners for repair and routing, and the
 # folder of the hand-off files for the final one
-layout_env = $(if $(filter 9_cts 10_global_route 11_detail_route,$(2)),CORNERS="$(LAYOUT_CORNERS)") \
-  $(if $(filter 12_final,$(2)),FINAL_DIR=$(BUILD)/$(1)/final)
+layout_env = $(if $(filter 9_cts 10_global_route 11_detail_route 12_eco,$(2)),CORNERS="$(LAYOUT_CORNERS)") \
+  $(if $(filter 13_final,$(2)),FINAL_DIR=$(BUILD)/$(1)/final)
 
 # Stamp the content of a stage's inputs, with the stamp of the stage before
 # it standing for the database that it reads. A stamp is rewritten only
@@ -71,7 +73,7 @@ define layout_run
 @mkdir -p $(@D)
 LEVEL=$(1) LAYOUT_DIR=$(2) NETLIST=$(3) SDC=$(4) FLOW_HOME=$(FLOW_HOME) LAYOUT_HOOK=$(LAYOUT_HOOK) $(5) \
   $(LAYOUT) flow/$(6) > $(basename $@).log 2>&1 || { tail -20 $(basename $@).log; exit 1; }
-@grep -h -E "^(outline|die |pair |scan |chain |longest|row pieces|Design area|worst slack|tns|stage|clock|SRAM|global route|router|antenna|wrote)" \
+@grep -h -E "^(outline|die |pair |scan |chain |longest|row pieces|Design area|worst slack|tns|stage|clock|SRAM|global route|router|antenna|eco:|wrote)" \
   $(basename $@).log || true
 endef
 
@@ -95,7 +97,7 @@ $(LAYOUT_CLUSTER_DIR)/%.odb: $(LAYOUT_CLUSTER_DIR)/%.sha256
 
 # Partition views for the top and for sign-off, from the routed
 # partition, one corner a session
-$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/12_final.odb flow/views.tcl
+$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/views.tcl
 	$(call layout_run,pfe_cluster,$(LAYOUT_CLUSTER_DIR),$(LAYOUT_CLUSTER_NETLIST),$(LAYOUT_CLUSTER_SDC),CORNER=$* VIEW_DIR=$(LAYOUT_CLUSTER_VIEWS) FINAL_DIR=$(LAYOUT_CLUSTER_FINAL),views.tcl)
 
 $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef $(LAYOUT_CLUSTER_VIEWS)/scan_chains.tsv: $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_SS.lib
@@ -103,7 +105,7 @@ $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef $(LAYOUT_CLUSTER_VIEWS)/scan_chains.tsv:
 # Views of the whole engine for chip integration, on the partition's own
 LAYOUT_TOP_VIEW_DIR := $(BUILD)/pfe_top/views
 
-$(LAYOUT_TOP_VIEW_DIR)/pfe_top_%.lib: $(LAYOUT_TOP_DIR)/12_final.odb flow/views.tcl
+$(LAYOUT_TOP_VIEW_DIR)/pfe_top_%.lib: $(LAYOUT_TOP_DIR)/13_final.odb flow/views.tcl
 	$(call layout_run,pfe_top,$(LAYOUT_TOP_DIR),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_SDC),PARTITION_DIR=$(LAYOUT_CLUSTER_VIEWS) CORNER=$* VIEW_DIR=$(LAYOUT_TOP_VIEW_DIR) FINAL_DIR=$(LAYOUT_TOP_FINAL),views.tcl)
 
 $(LAYOUT_TOP_VIEW_DIR)/pfe_top.lef: $(LAYOUT_TOP_VIEW_DIR)/pfe_top_SS.lib
@@ -140,8 +142,8 @@ $(foreach level_dir,$(LAYOUT_CLUSTER_DIR) $(LAYOUT_TOP_DIR),$(foreach stage,$(wo
 
 # Pictures of the routed levels, with the three upper signal layers,
 # smaller than the placed ones
-%/routed.png: %/12_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$*/12_final.def \
+%/routed.png: %/13_final.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$*/13_final.def \
 	  PICTURE=$(abspath $@) PICTURE_HEIGHT=400 \
 	  PICTURE_LAYERS="$(if $(findstring pfe_top,$*),M5 M6 M7,M4 M5 M6)" \
 	  $(if $(findstring pfe_top,$*),PARTITION_DIR=$(LAYOUT_CLUSTER_VIEWS)) \
@@ -154,13 +156,13 @@ define layout_report
 @echo "layout: $(1) timing of $(2) at $(3)"
 LEVEL=$(1) LAYOUT_DIR=$(BUILD)/$(1)/layout SDC=$(4) FLOW_HOME=$(FLOW_HOME) LAYOUT_HOOK=$(LAYOUT_HOOK) \
   STAGE=$(2) CORNER=$(3) \
-  $(if $(filter 12_final,$(2)),SPEF=$(BUILD)/$(1)/final/$(1).spef) \
+  $(if $(filter 13_final,$(2)),SPEF=$(BUILD)/$(1)/final/$(1).spef) \
   $(if $(filter pfe_top,$(1)),PARTITION_DIR=$(LAYOUT_CLUSTER_VIEWS)) \
   $(LAYOUT) flow/report_timing.tcl > $(BUILD)/$(1)/layout/reports/timing_$(2)_$(3).log 2>&1 \
   || { tail -20 $(BUILD)/$(1)/layout/reports/timing_$(2)_$(3).log; exit 1; }
 endef
 
-# Stage and corner of a report's name, such as 12_final and TT
+# Stage and corner of a report's name, such as 13_final and TT
 layout_space := $(subst ,, )
 report_corner = $(lastword $(subst _, ,$(1)))
 report_stage = $(subst $(layout_space),_,$(filter-out $(call report_corner,$(1)),$(subst _, ,$(1))))
@@ -173,14 +175,14 @@ $(LAYOUT_TOP_DIR)/reports/timing_%.rpt: flow/report_timing.tcl
 
 $(foreach level_dir,$(LAYOUT_CLUSTER_DIR) $(LAYOUT_TOP_DIR),\
   $(foreach corner,$(LAYOUT_CORNERS),$(eval $(level_dir)/reports/timing_9_cts_$(corner).rpt: $(level_dir)/9_cts.odb))\
-  $(foreach corner,$(REPORT_CORNERS),$(eval $(level_dir)/reports/timing_12_final_$(corner).rpt: $(level_dir)/12_final.odb)))
+  $(foreach corner,$(REPORT_CORNERS),$(eval $(level_dir)/reports/timing_13_final_$(corner).rpt: $(level_dir)/13_final.odb)))
 
 # Summary of the reports: stage times, timing by corner, utilization,
 # overflow, router violations and the congestion map
 define layout_summary_rule
-$(1)/reports/summary.rpt: $(1)/12_final.odb scripts/layout_summary.py \
+$(1)/reports/summary.rpt: $(1)/13_final.odb scripts/layout_summary.py \
   $(foreach corner,$(LAYOUT_CORNERS),$(1)/reports/timing_9_cts_$(corner).rpt) \
-  $(foreach corner,$(REPORT_CORNERS),$(1)/reports/timing_12_final_$(corner).rpt)
+  $(foreach corner,$(REPORT_CORNERS),$(1)/reports/timing_13_final_$(corner).rpt)
 	python3 scripts/layout_summary.py --layout $(1) --out $$@
 endef
 $(foreach level_dir,$(LAYOUT_CLUSTER_DIR) $(LAYOUT_TOP_DIR),$(eval $(call layout_summary_rule,$(level_dir))))
@@ -200,10 +202,10 @@ python3 flow/gds.py flow_home=$(FLOW_HOME) design=$(1) def=$(2) lefs="$(4)" gds=
 @tail -3 $(basename $(3)).gds.log
 endef
 
-$(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds: $(LAYOUT_CLUSTER_DIR)/12_final.odb flow/gds.py
+$(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/gds.py
 	$(call layout_gds,pfe_cluster,$(LAYOUT_CLUSTER_FINAL)/pfe_cluster.def,$@,$(LAYOUT_LEFS),$(LAYOUT_CELL_GDS))
 
-$(LAYOUT_TOP_FINAL)/pfe_top.gds: $(LAYOUT_TOP_DIR)/12_final.odb $(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds flow/gds.py
+$(LAYOUT_TOP_FINAL)/pfe_top.gds: $(LAYOUT_TOP_DIR)/13_final.odb $(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds flow/gds.py
 	$(call layout_gds,pfe_top,$(LAYOUT_TOP_FINAL)/pfe_top.def,$@,$(LAYOUT_LEFS) $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef,$(LAYOUT_CELL_GDS),$(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds)
 
 .PHONY: layout floorplan-cluster place-cluster cts-cluster route-cluster gds-cluster views-cluster \
@@ -216,7 +218,7 @@ place-cluster: $(LAYOUT_CLUSTER_DIR)/8_detail_place.odb $(LAYOUT_CLUSTER_DIR)/pl
 cts-cluster: $(LAYOUT_CLUSTER_DIR)/9_cts.odb \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_CLUSTER_DIR)/reports/timing_9_cts_$(corner).rpt)
 
-route-cluster: $(LAYOUT_CLUSTER_DIR)/12_final.odb $(LAYOUT_CLUSTER_DIR)/routed.png \
+route-cluster: $(LAYOUT_CLUSTER_DIR)/13_final.odb $(LAYOUT_CLUSTER_DIR)/routed.png \
   $(LAYOUT_CLUSTER_DIR)/reports/summary.rpt
 
 gds-cluster: $(LAYOUT_CLUSTER_FINAL)/pfe_cluster.gds
@@ -231,7 +233,7 @@ place-top: $(LAYOUT_TOP_DIR)/8_detail_place.odb $(LAYOUT_TOP_DIR)/placed.png
 cts-top: $(LAYOUT_TOP_DIR)/9_cts.odb \
   $(foreach corner,$(LAYOUT_CORNERS),$(LAYOUT_TOP_DIR)/reports/timing_9_cts_$(corner).rpt)
 
-route-top: $(LAYOUT_TOP_DIR)/12_final.odb $(LAYOUT_TOP_DIR)/routed.png $(LAYOUT_TOP_DIR)/reports/summary.rpt
+route-top: $(LAYOUT_TOP_DIR)/13_final.odb $(LAYOUT_TOP_DIR)/routed.png $(LAYOUT_TOP_DIR)/reports/summary.rpt
 
 gds-top: $(LAYOUT_TOP_FINAL)/pfe_top.gds
 

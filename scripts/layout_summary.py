@@ -9,7 +9,7 @@ import re
 import sys
 
 STAGES = ["1_floorplan", "2_pdn", "3_tap", "4_scan_swap", "5_global_place", "6_scan_stitch", "7_repair",
-          "8_detail_place", "9_cts", "10_global_route", "11_detail_route", "12_final"]
+          "8_detail_place", "9_cts", "10_global_route", "11_detail_route", "12_eco", "13_final"]
 MAP_COLUMNS = 24
 MAP_ROWS = 12
 
@@ -74,7 +74,7 @@ def congestion(path, die):
 
 
 def die_size(layout):
-    path = os.path.join(layout, "12_final.def")
+    path = os.path.join(layout, "13_final.def")
     if not os.path.exists(path):
         path = os.path.join(layout, "8_detail_place.def")
     if not os.path.exists(path):
@@ -98,10 +98,10 @@ def main():
     out = ["Stage times"] + stage_times(layout)
     out += ["", "Timing by stage and corner, latency with derates"] + timing(layout)
 
-    final_log = os.path.join(layout, "12_final.log")
+    final_log = os.path.join(layout, "13_final.log")
     if os.path.exists(final_log):
         area = last_number(r"^(Design area .*)$", read(final_log))
-        out += ["", "Utilization", f"  {area}" if area else "  no area in 12_final.log"]
+        out += ["", "Utilization", f"  {area}" if area else "  no area in 13_final.log"]
 
     route_log = os.path.join(layout, "10_global_route.log")
     out += ["", "Global route"]
