@@ -55,6 +55,10 @@ set unscanned_patterns {*reset_sync*}
 set sync_first_stage_patterns {*sync*stage\[0\]*}
 set scan_band 2.0
 set lockup_cell DLLx1_ASAP7_75t_R
+# A chain crosses the top through stepping flops at most this far apart
+# (um), so that every hop from a pin or a lockup latch is short and each
+# long one has a whole cycle in the functional modes
+set scan_step 250.0
 
 # Global placement
 set place_density 0.65

@@ -194,6 +194,62 @@ proc add_lockup {name after_inst in_net} {
   return $latch
 }
 
+# Lockup latch on a given clock net, placed at a point
+proc add_lockup_at {name clock_net point in_net} {
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_cell] $name]
+  [$latch findITerm CLK] connect $clock_net
+  [$latch findITerm D] connect $in_net
+  set out_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out_net
+  $latch setLocation {*}$point
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Centre of a port's or pin's shape
+proc pin_point {term} {
+  set box [$term getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Take from a pool of flops the ones nearest to points at most scan_step
+# apart on the way from one point to another, the end points included as
+# asked. The flops leave the pool and are noted in stepped.
+set ::stepped [dict create]
+proc take_steppers {pool_name from to with_from with_to} {
+  upvar $pool_name pool
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {max(1, int(ceil(double($distance) / ($::scan_step * $dbu))))}]
+  set first [expr {$with_from ? 0 : 1}]
+  set last [expr {$with_to ? $count : $count - 1}]
+  set steppers {}
+  for {set step $first} {$step <= $last} {incr step} {
+    set x [expr {$from_x + ($to_x - $from_x) * $step / double($count)}]
+    set y [expr {$from_y + ($to_y - $from_y) * $step / double($count)}]
+    set best -1
+    set best_distance 0
+    set index 0
+    foreach inst $pool {
+      lassign [$inst getLocation] flop_x flop_y
+      set gap [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best < 0 || $gap < $best_distance} {
+        set best $index
+        set best_distance $gap
+      }
+      incr index
+    }
+    set stepper [lindex $pool $best]
+    lappend steppers $stepper
+    dict set ::stepped $stepper 1
+    set pool [lreplace $pool $best $best]
+  }
+  return $steppers
+}
+
 # Drive an output port from a net, removing the tie cell and buffers that
 # drove its old net
 proc drive_port {name net} {

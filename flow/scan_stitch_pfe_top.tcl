@@ -92,7 +92,20 @@ foreach column {0 1 2} {
   }
 }
 
-# Stitch each partition chain behind its segment and a lockup latch
+# Stepping flops come from the top chains' share, and only flops that may
+# end a chain serve, since the last one before each scan_out pin is one
+set step_pool {}
+foreach inst $top_clk {
+  if {[may_end_chain $inst]} {
+    lappend step_pool $inst
+  }
+}
+set stepper_count 0
+
+# Stitch each partition chain behind its segment and a lockup latch. The
+# chain reaches its segment, and then the partition, through stepping
+# flops, and leaves the partition through a second lockup latch and
+# stepping flops to its scan_out pin on the west edge.
 set chain_list {}
 foreach index [lsort -integer [dict keys $partitions]] {
   set inst [dict get $partitions $index]
@@ -102,7 +115,8 @@ foreach index [lsort -integer [dict keys $partitions]] {
     set pin [[dict get $partitions $index] findITerm scan_in\[$chain\]]
     set pin_box [$pin getBBox]
     set feed [port_net scan_in\[$global\]]
-    set elements {}
+    set in_point [pin_point [$block findBTerm scan_in\[$global\]]]
+    set order {}
     set segment [dict get $segments $index $chain]
     if {[llength $segment] > 0} {
       set order [snake $segment x 1 $scan_band]
@@ -112,27 +126,48 @@ foreach index [lsort -integer [dict keys $partitions]] {
         set order [lreverse $order]
       }
       set order [arrange_ends $order]
-      set last_net [wire_chain $order $feed]
-      set latch [add_lockup scan_lockup_$global [lindex $order end] $last_net]
-      set feed [[$latch findITerm Q] getNet]
-      set elements [chain_elements [concat $order [list $latch]]]
+      set head [take_steppers step_pool $in_point [[lindex $order 0] getLocation] 1 0]
+      set approach [take_steppers step_pool [[lindex $order end] getLocation] [pin_point $pin] 0 1]
+    } else {
+      set head {}
+      set approach [take_steppers step_pool $in_point [pin_point $pin] 1 1]
     }
+    incr stepper_count [expr {[llength $head] + [llength $approach]}]
+    set order [concat $head $order $approach]
+    set last_net [wire_chain $order $feed]
+    set latch [add_lockup scan_lockup_$global [lindex $order end] $last_net]
+    set elements [chain_elements [concat $order [list $latch]]]
     $pin disconnect
-    $pin connect $feed
+    $pin connect [[$latch findITerm Q] getNet]
+
+    foreach fields [dict get $partition_chains $chain] {
+      lassign $fields - - - - kind name cell clock
+      lappend elements [list $kind $prefix/$name $cell $clock]
+    }
+
+    # Leave the partition on its own clock through a lockup latch beside
+    # the pin, then cross to the west edge
     set out_pin [$inst findITerm scan_out\[$chain\]]
     set out_net [$out_pin getNet]
     if {$out_net eq "NULL"} {
       set out_net [odb::dbNet_create $block scan_${prefix}_out_$chain]
       $out_pin connect $out_net
     }
-    drive_port scan_out\[$global\] $out_net
-    foreach fields [dict get $partition_chains $chain] {
-      lassign $fields - - - - kind name cell clock
-      lappend elements [list $kind $prefix/$name $cell $clock]
-    }
+    set out_point [pin_point $out_pin]
+    set clock_net [[$inst findITerm clk] getNet]
+    set out_latch [add_lockup_at scan_lockup_out_$global $clock_net $out_point $out_net]
+    set tail [take_steppers step_pool $out_point [pin_point [$block findBTerm scan_out\[$global\]]] 1 1]
+    incr stepper_count [llength $tail]
+    set last_net [wire_chain $tail [[$out_latch findITerm Q] getNet]]
+    drive_port scan_out\[$global\] $last_net
+    lappend elements {*}[chain_elements [concat [list $out_latch] $tail]]
     lappend chain_list [list $global scan_in\[$global\] scan_out\[$global\] $elements]
   }
 }
+puts "stepping flops: $stepper_count"
+
+# The top chains keep the flops that did not step
+set top_clk [lmap inst $top_clk {expr {[dict exists $::stepped $inst] ? [continue] : $inst}}]
 
 # Top chains: hclk flops fill the last chains first, so that few chains
 # cross between the clocks. The clk flops of each chain run in a loop out
