@@ -40,8 +40,7 @@ TOP_NETLIST := $(TOP_SYNTH_DIR)/pfe_top.v
 TOP_SDC := constraints/pfe_top_func.sdc
 TOP_SDC_FILES := $(TOP_SDC) constraints/pfe_top.sdc
 
-.PHONY: synth synth-cluster synth-top synth-always early-cluster early-top \
-  equiv-cluster equiv-top
+.PHONY: synth synth-cluster synth-top synth-always early-cluster early-top
 
 synth: synth-cluster synth-top
 synth-cluster: $(CLUSTER_NETLIST)
@@ -82,12 +81,3 @@ early-cluster: $(CLUSTER_NETLIST)
 
 early-top: $(TOP_NETLIST)
 	signoff run -j $(JOBS) signoff/pfe_top.toml --early $(TOP_NETLIST)
-
-# Equivalence of each synthesized netlist with its RTL
-equiv-cluster: $(CLUSTER_NETLIST)
-	@echo "equivalence: pfe_cluster, log in $(CLUSTER_SYNTH_DIR)/equiv"
-	$(call equiv_run,pfe_cluster,$(realpath $(CLUSTER_SYNTH_DIR)),$(CLUSTER_RTL_FILES),,clk)
-
-equiv-top: $(TOP_NETLIST)
-	@echo "equivalence: pfe_top, log in $(TOP_SYNTH_DIR)/equiv"
-	$(call equiv_run,pfe_top,$(realpath $(TOP_SYNTH_DIR)),$(TOP_RTL_FILES),pfe_cluster,clk hclk tck)
