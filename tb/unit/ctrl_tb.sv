@@ -895,6 +895,72 @@ module ctrl_tb;
     tap_shift_dr(STATUS_BITS, '0, data_out);
     check(data_out[3:0] == 4'b1001, "MBIST_STATUS shows done and pass");
     bist_cycles = 120;
+
+    $display("tap: pause states");
+    tap_load_ir(IR_IDCODE);
+
+    // Shift IDCODE in two halves with a stay in Pause-DR between them
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int index = 0; index < 32; index++) begin
+      tap_step(index == 15 || index == 31, 1'b0, data_out[index]);
+      if (index == 15) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(data_out[31:0] == 32'h1B1E_0001,
+          $sformatf("IDCODE shifted across Pause-DR reads 0x%08h", data_out[31:0]));
+
+    // Leave Capture-DR at once and pass Pause-DR and Exit2-DR to Update-DR
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_expect_idcode("after an unshifted Update-DR");
+
+    // Shift SCAN_MODE into IR in two halves with a stay in Pause-IR
+    data_out = '0;
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int index = 0; index < 4; index++) begin
+      tap_step(index == 1 || index == 3, IR_SCAN_MODE[index], data_out[index]);
+      if (index == 1) begin
+        tap_move(1'b0);
+        tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(data_out[3:0] == 4'b0001, $sformatf("IR shifted across Pause-IR captures 0001 (got %b)", data_out[3:0]));
+    check(test_mode, "SCAN_MODE loaded across Pause-IR");
+
+    // Update IR without a shift, which loads the captured IDCODE
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    tap_move(1'b1);
+    tap_move(1'b1);
+    tap_move(1'b0);
+    check(!test_mode, "an unshifted Update-IR loads IDCODE");
+    tap_expect_idcode("after an unshifted Update-IR");
   endtask
 
   // BIST over AHB

@@ -790,6 +790,27 @@ module part_cluster_tb;
       fail("release not reported after the edit's lines returned");
     end
     wait_cycles_until_idle(200);
+
+    // Release 0 to 11 cycles after the edit is taken, so that the release
+    // meets each step of the edit unit and of the aligner
+    for (int delay = 0; delay < 12; delay++) begin
+      dispatch(5, 1, 24'h009000 + 24'(delay) * 24'h100, 2);
+      for (int slot = 0; slot < 8; slot++) begin
+        wait_valid(5, 1, slot);
+      end
+      edit(5, 1, 40, 5);
+      step(delay);
+      release_thread(5, 1);
+      count = 0;
+      while (!reported[5][1] && count < 100) begin
+        step();
+        count++;
+      end
+      if (!reported[5][1]) begin
+        fail($sformatf("release %0d cycles after an edit not reported", delay));
+      end
+      wait_cycles_until_idle(200);
+    end
   endtask
 
   // Read misses on several threads, with random latency
