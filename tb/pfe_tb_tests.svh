@@ -54,6 +54,12 @@
 
   // resets at the start of every run
   task automatic apply_first_reset();
+    // Give the asynchronous resets a falling edge ahead of the first clock
+    // edge. From a random start a simulator may see none at time 0, and the
+    // reset synchronizers would then hold a released reset for a cycle.
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #(period_ns / 8.0);
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
