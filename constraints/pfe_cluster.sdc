@@ -48,12 +48,14 @@ set_input_delay {*}$clk_outside -min 0 $spine_inputs
 set_output_delay {*}$clk_outside -max 400 $spine_outputs
 set_output_delay {*}$clk_outside -min 0 $spine_outputs
 
-# Repair times the test inputs at the functional period. Give them no
-# outside delay there, so that it builds their trees and mends the shift
-# hold paths without chasing a budget that only shift has to meet. The scan
-# outputs keep their budget, which the functional modes hold them to.
+# Repair times the test inputs at the functional period. Give scan_en and
+# test_mode no outside delay there, so that it builds their trees and mends
+# the shift hold paths without chasing a budget that only shift has to
+# meet. The scan inputs and outputs keep their budget, which the functional
+# modes hold them to. Without it, one scan input missed by 25 ps at
+# sign-off (run r04).
 if {$::pfe_mode eq "flow"} {
-    set test_inputs [get_ports {scan_en test_mode scan_in*}]
+    set test_inputs [get_ports {scan_en test_mode}]
     set_input_delay {*}$clk_outside -max 0 $test_inputs
 }
 

@@ -113,11 +113,12 @@ set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 
-# Repair times the scan inputs at the functional period. Give them no
-# outside delay there, so that it builds their trees and mends the shift
-# hold paths without chasing a budget that only shift has to meet.
+# Repair times scan_en at the functional period. Give it no outside delay
+# there, so that repair builds its tree and mends the shift hold paths
+# without chasing a budget that only shift has to meet. The scan inputs
+# keep theirs, which the functional modes hold them to.
 if {$::pfe_mode eq "flow"} {
-    set_input_delay {*}$clk_outside -max 0 $scan_inputs
+    set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
 }
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
