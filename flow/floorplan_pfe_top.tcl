@@ -125,8 +125,22 @@ if {[llength $unplaced] > 0} {
 }
 set_io_pin_constraint -pin_names $east_names -region [format "right:%.2f-%.2f" $spine_low $spine_high]
 set_io_pin_constraint -pin_names $west_names -region [format "left:%.2f-%.2f" $spine_low $spine_high]
+
+# Keep the side pins off the M6 straps, which run out to both edges and
+# shorted 146 pins on M6 in the first routed top. The grid comes later,
+# so the strap positions are worked out from its settings: the offset
+# gives the centre line of the first strap of each pair.
+lassign $strap_m6 strap_width strap_spacing strap_pitch strap_offset
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
+set strap_excludes {}
+for {set y [expr {$edge_margin + $strap_offset - $strap_width / 2}]} {$y < $height} {set y [expr {$y + $strap_pitch}]} {
+  foreach edge {left right} {
+    lappend strap_excludes -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0, $y - $strap_clearance)}] \
+      [expr {min($height, $y + $strap_span + $strap_clearance)}]]
+  }
+}
 place_pins -hor_layers $side_pin_layers -ver_layers $pin_layer -min_distance $pin_spacing_tracks \
-  -min_distance_in_tracks -exclude top:* -exclude bottom:*
+  -min_distance_in_tracks -exclude top:* -exclude bottom:* {*}$strap_excludes
 
 report_design_area
 save_stage 1_floorplan

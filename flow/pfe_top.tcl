@@ -28,6 +28,7 @@ set clock_pin_x 1.5
 set pin_layer M5
 set side_pin_layers {M4 M6}
 set pin_spacing_tracks 1
+set strap_clearance 0.2
 set signal_layers M2-M7
 
 # Power grid. M8 and M9 carry the bump mesh, with straps of each supply
@@ -61,10 +62,19 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set scan_step 250.0
 
 # Global placement
-set place_density 0.65
+# The target density stays a little above the regions' own, so that the
+# crossbars spread over their whole region. At 0.65 they gathered in its
+# middle, where the global route overflowed.
+set place_density 0.55
 set channel_density 0
-set stage_band 30.0
-set region_density 0.65
+# Each port band held its partition's 839 port and stage cells in about 4%
+# of its area at 30 um. At 12 um the middle band grows to about 134 um,
+# and the crossbars' east-west wiring gets over a third more tracks.
+set stage_band 12.0
+# The crossbars filled their region at 0.65 and the global route overflowed
+# there, while the middle of the spine stayed sparse. At 0.5 the east
+# region spreads about 290 um along the spine.
+set region_density 0.5
 set spine_regions {
   {^g_part\[(\d)\]\.u_port\.} port
   {^g_part\[(\d)\]\.g_\w+\[(\d)\]\.} stage

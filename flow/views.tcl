@@ -16,11 +16,12 @@ file mkdir $view_dir
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 puts "wrote $view_dir/${design}_$corner.lib"
 if {$corner eq "SS"} {
-  # Keep the obstructions to the partition's own shapes, grown until they
-  # merge. One obstruction over the whole block reached past its edge,
-  # where the grid's vias stand 0.04 um out, and closed every pin to the
-  # top's wires.
-  write_abstract_lef $view_dir/$design.lef
+  # Keep the partition's own shapes exactly within 2 um of its edge and
+  # close the rest of each layer in use. Shapes grown until they merged
+  # covered the strips between the pins, and the top's wires met them at
+  # 264 of its pins. One obstruction over the whole block reached past its
+  # edge, where the grid's vias stand 0.04 um out, and closed every pin.
+  write_abstract_lef -bloat_factor 0 -edge_detail 2.0 $view_dir/$design.lef
   file copy -force $layout_dir/scan_chains.tsv $view_dir/scan_chains.tsv
   puts "wrote $view_dir/$design.lef and scan_chains.tsv"
 }

@@ -97,8 +97,9 @@ $(LAYOUT_CLUSTER_DIR)/%.odb: $(LAYOUT_CLUSTER_DIR)/%.sha256
 
 # Partition views for the top and for sign-off, from the routed
 # partition, one corner a session
-$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/views.tcl
+$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/views.tcl scripts/lef_clear_pins.py
 	$(call layout_run,pfe_cluster,$(LAYOUT_CLUSTER_DIR),$(LAYOUT_CLUSTER_NETLIST),$(LAYOUT_CLUSTER_SDC),CORNER=$* VIEW_DIR=$(LAYOUT_CLUSTER_VIEWS) FINAL_DIR=$(LAYOUT_CLUSTER_FINAL),views.tcl)
+	$(if $(filter SS,$*),python3 scripts/lef_clear_pins.py $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef)
 
 $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef $(LAYOUT_CLUSTER_VIEWS)/scan_chains.tsv: $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_SS.lib
 
@@ -253,3 +254,4 @@ check-floorplan: $(LAYOUT_CLUSTER_DIR)/8_detail_place.odb $(LAYOUT_TOP_DIR)/8_de
 .PHONY: test-check-floorplan
 test-check-floorplan:
 	python3 scripts/test_check_floorplan.py
+
