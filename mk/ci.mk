@@ -3,32 +3,44 @@
 CI_DIR := $(BUILD)/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: ci ci-quick ci-function ci-layout ci-early designs-check
+.PHONY: ci ci-quick ci-function ci-layout ci-route ci-early designs-check
 
 # Run the function checks and the layout side by side
 ci:
 	@mkdir -p $(CI_DIR)
 	$(MAKE) ci-quick
 	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) ci-early
 	@echo "ci: all steps passed"
 
-# Reference model, vectors and the floorplan checker's own case
+# Reference model, vectors and the project checks' own cases
 ci-quick: designs-check
 	$(MAKE) model-test
 	$(MAKE) vectors CHECK=1
 	$(MAKE) test-check-floorplan
+	$(MAKE) test-route-check
 
 # Lock, design, bench and mutants at both levels. The partition is tested
 # where it stands, by the top's bench.
 ci-function:
+	$(MAKE) coverage-check
 	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_top.toml --only lock,design,bench,mutants --out $(CI_DIR)/pfe_top.function
 	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_cluster.toml --only lock,design,bench --out $(CI_DIR)/pfe_cluster.function
 
-# Synthesis and layout at full size, as far as the flow goes
+# Synthesis and layout at full size. The top is placed on the routed
+# partition's views; its early sign-off then runs beside its routing.
 ci-layout:
 	$(MAKE) place-cluster place-top
 	$(MAKE) check-floorplan
+	$(MAKE) -j2 ci-early ci-route
+
+# Routing of both levels: no router violation and no negative slack that
+# signoff/pending does not list, then the routed netlists against the RTL
+ci-route:
+	$(MAKE) route-cluster route-top
+	$(MAKE) route-check
+	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_cluster.toml --only slack --out $(CI_DIR)/pfe_cluster.slack
+	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_top.toml --only slack --out $(CI_DIR)/pfe_top.slack
+	$(MAKE) equiv-final-cluster equiv-final-top
 
 # Constraints and taps of each level on the database it placed
 ci-early:

@@ -255,3 +255,19 @@ check-floorplan: $(LAYOUT_CLUSTER_DIR)/8_detail_place.odb $(LAYOUT_TOP_DIR)/8_de
 test-check-floorplan:
 	python3 scripts/test_check_floorplan.py
 
+# Hold each routed level to no router violation that signoff/pending does
+# not list, and show the check failing on a layout that has some
+.PHONY: route-check test-route-check
+route-check: $(LAYOUT_CLUSTER_DIR)/13_final.odb $(LAYOUT_TOP_DIR)/13_final.odb
+	python3 scripts/route_check.py --level pfe_cluster --layout $(LAYOUT_CLUSTER_DIR) --pending signoff/pending
+	python3 scripts/route_check.py --level pfe_top --layout $(LAYOUT_TOP_DIR) --pending signoff/pending
+
+test-route-check:
+	python3 scripts/route_check.py --level case --layout tests/cases/route_check/clean \
+	  --pending tests/cases/route_check/pending
+	@if python3 scripts/route_check.py --level case --layout tests/cases/route_check/dirty \
+	  --pending tests/cases/route_check/pending; then \
+	  echo "route check case: FAIL, 7 violations passed"; exit 1; \
+	else echo "route check case: passed, the check refused 7 violations"; fi
+	python3 scripts/route_check.py --level case --layout tests/cases/route_check/dirty \
+	  --pending tests/cases/route_check/pending_listed
