@@ -91,6 +91,7 @@ FLAT_TOP_SPEF ?= $(BUILD)/pfe_top/final/pfe_top.spef
 FLAT_CLUSTER_NETLIST ?= $(BUILD)/pfe_cluster/final/pfe_cluster.v
 FLAT_CLUSTER_SPEF ?= $(BUILD)/pfe_cluster/final/pfe_cluster.spef
 FLAT_MODES := func shift capture mbist
+FLAT_PENDING ?= signoff/pending
 FLAT_CORNERS := SS FF
 
 # Time the flat design: folder, top, partition, netlists and parasitics of
@@ -102,7 +103,7 @@ define flat_run
 @rm -f $(1)/*.tsv
 @$(CHECKS_RUN) scripts/checks/flat_names.py --partition $(3) --netlist $(4) --spef $(5) \
   --out $(1)/named
-@failed=0; runs=0; \
+@failed=0; listed=0; runs=0; \
 for mode in $(8); do \
   for corner in $(FLAT_CORNERS); do \
     runs=$$((runs + 1)); \
@@ -111,12 +112,18 @@ for mode in $(8); do \
       FLAT_TOP_NETLIST=$(1)/named/$(notdir $(4)) FLAT_TOP_SPEF=$(1)/named/$(notdir $(5)) \
       FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) \
       FLAT_SDC=$(subst MODE,$$mode,$(9)) FLOW_HOME=$(FLOW_HOME) \
-      $(LAYOUT) scripts/checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+      $(LAYOUT) scripts/checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1; code=$$?; \
     grep "^flat timing: .*\(WNS\|FAIL\|pass\)" $(1)/$${mode}_$$corner.log \
-      || { tail -5 $(1)/$${mode}_$$corner.log; echo "flat timing: no result"; }; \
+      || { tail -5 $(1)/$${mode}_$$corner.log; echo "flat timing: no result"; code=1; }; \
+    if [ $$code -ne 0 ]; then \
+      if grep -q "^$(2):flat_timing:$$mode/$$corner[[:space:]]" $(FLAT_PENDING) 2>/dev/null \
+        && grep -q "^flat timing: .*WNS" $(1)/$${mode}_$$corner.log; then \
+        echo "flat timing: $$mode at $$corner misses, listed as $(2):flat_timing:$$mode/$$corner"; listed=$$((listed + 1)); \
+      else failed=$$((failed + 1)); fi; \
+    fi; \
   done; \
 done; \
-echo "flat timing: $$((runs - failed)) passed, $$failed failed"; test $$failed -eq 0
+echo "flat timing: $$((runs - failed - listed)) passed, $$listed listed as pending, $$failed failed"; test $$failed -eq 0
 endef
 
 flat-timing:

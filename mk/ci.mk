@@ -34,12 +34,14 @@ ci-layout:
 	$(MAKE) -j2 ci-early ci-route
 
 # Routing of both levels: no router violation and no negative slack that
-# signoff/pending does not list, then the routed netlists against the RTL
+# signoff/pending does not list, then the routed netlists against the RTL.
+# Slack is judged by the flat timing of both levels in every mode at SS and
+# FF, since the sign-off slack check of the top takes about 16 minutes a
+# mode and corner; the whole sign-off runs stay outside CI.
 ci-route:
 	$(MAKE) route-cluster route-top
 	$(MAKE) route-check
-	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_cluster.toml --only slack --out $(CI_DIR)/pfe_cluster.slack
-	signoff run -j $(SIGNOFF_JOBS) signoff/pfe_top.toml --only slack --out $(CI_DIR)/pfe_top.slack
+	$(MAKE) flat-timing
 	$(MAKE) equiv-final-cluster equiv-final-top
 
 # Constraints and taps of each level on the database it placed
