@@ -54,7 +54,9 @@ if {[string match INV* $trunk_buffer] && [llength $points] % 2 == 1} {
   set points [linsert $points $longest [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]]
 }
 
-# Insert the trunk between the clock pin and its loads
+# Insert the trunk between the clock pin and its loads. A net named as
+# its cell reads in the extracted SPEF as pins of that cell, and the timer
+# then drops the net's parasitics.
 set net [$clock_bterm getNet]
 set loads [$net getITerms]
 set trunk_insts {}
@@ -62,7 +64,7 @@ set index 0
 foreach point $points {
   set inst [odb::dbInst_create $block $trunk_master clock_trunk_$index]
   [$inst findITerm A] connect $net
-  set net [odb::dbNet_create $block clock_trunk_$index]
+  set net [odb::dbNet_create $block clock_trunk_${index}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   $inst setLocation {*}$point
