@@ -1,9 +1,8 @@
 Bingley-PFE design review
 =========================
 
-The plan was reviewed twice before design work, each time by reviewers who had
-no part in it and worked concrete cases through it. The first review gave
-DR-01 to DR-15 and the second SR-1 to SR-6. Every finding was held, and the
+The plan had two reviews, each working concrete cases through it. The first
+gave DR-01 to DR-15 and the second SR-1 to SR-6. Every finding was held, and the
 plan in the specification carries the fix given here. A run marked pending
 has not been made yet.
 
@@ -96,21 +95,24 @@ are written up in ``tests/cases/model_*.txt``.
      - Serious
      - Port registers along the outer edge, buffer pairs facing 15 um
        channels, partitions of about 245 x 118 um.
-     - Placement run (pending)
+     - Run r04: the partition's global route has 36 edges over the 25%
+       reserve and none over all tracks, and routes with no violation
    * - DR-11
      - The 2,500 bank pins take 85% of the M4 and M6 tracks of an 80 um
        spine end.
      - Serious
      - The wider die gives a spine of about 136 um, where the pins take about
        half the tracks.
-     - Placement run (pending)
+     - Run r06: the 2,496 east pins sit on M4 and M6 clear of the M6
+       straps, and the top routes with no violation
    * - DR-12
      - Sizing at 62% on plain flops reaches about 66% after the scan swap and
        hold buffers.
      - Minor
      - Size on the scan-swapped area plus about 15%, and confirm on the
        placed design.
-     - Placement run (pending), floorplan check in CI
+     - Run r04: 58% placed and 61% routed; the floorplan check in CI holds
+       the placed utilization
    * - DR-13
      - When only one partition has free threads it is sent one header per
        cycle, four lines per cycle into a one-line request port.

@@ -521,7 +521,7 @@ which costs a 271-bit return store entry in every bank).
 
 Round trips are for the west column at the mean bank latency, and the
 figures come from the simulation on random handles (``make model-queues``,
-run r04). A bank credit taken by a grant comes back 5 + L cycles later, L
+commit 213f09b). A bank credit taken by a grant comes back 5 + L cycles later, L
 being the bank's latency: the issue register, the bank port register, the
 latency, the return store's input register, its registered choice and the
 release register. Bank credits miss the 10% allowance, and the allowance

@@ -19,3 +19,12 @@ Each run that decided something has a short record beside it.
        long RTL paths handed back for repair
    * - ``r03_partition_repipeline.rst``
      - Partition paths re-pipelined, and a setup margin kept by synthesis
+   * - ``r04_partition_route.rst``
+     - The timing ECO stage, the scan stitch's tie cones, the scan inputs'
+       budget in the repair constraints, and the assertions' arming, from
+       the first whole sign-off of the partition
+   * - ``r05_top_placement.rst``
+     - The request issue register and stepping scan flops across the top
+   * - ``r06_top_route.rst``
+     - Side pins off the straps, an exact partition edge in the abstract,
+       and 12 um port bands, which took the top to a clean route

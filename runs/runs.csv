@@ -8,3 +8,9 @@ r02,3b2905c,pfe_top,detail_place,-911,-22200,,,,364736,98382,non-scan WNS -288 p
 r03,ef0a5b5,pfe_cluster,synthesis,-113,-39.5,,,,,57325,committed RTL before re-pipelining
 r03,ef0a5b5,pfe_cluster,synthesis,-41,-3.06,,,,,61887,re-pipelined RTL without margin
 r03,ef0a5b5,pfe_cluster,synthesis,62,0,,,,,62401,re-pipelined RTL with a 60 ps synthesis margin
+r04,e996b66,pfe_cluster,final,10.9,0,-1.1,0,0,39594,61256,first routed partition; flow report at SS and FF before the ECO stage
+r04,f6ddde3,pfe_cluster,final,19.4,0,9.2,0,0,39594,61256,with the ECO stage (1896 hold buffers); 36 edges over the reserve
+r05,213f09b,pfe_top,detail_place,-497,-20.0,,,,,97901,functional mode; issue register; scan hops from pins and latches
+r05,83f1a38,pfe_top,detail_place,-24,-0.80,,,,,97901,functional mode; stepping scan flops
+r06,83f1a38,pfe_top,detail_route,,,,0,781,,97901,pins under M6 straps and merged partition obstructions; ECO stopped
+r06,2780f83,pfe_top,final,,,,0,0,,97901,port bands of 12 um; 738 edges over the reserve
