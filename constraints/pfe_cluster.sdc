@@ -63,6 +63,10 @@ if {$::pfe_mode eq "flow"} {
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
 set_input_delay {*}$clk_outside -max 300 $core_inputs
-set_input_delay {*}$clk_outside -min 0 $core_inputs
+# The core inputs run from the top's pins straight to these ports with no
+# cell between, and the top's clock reaches the east partitions up to
+# about 90 ps after the top's mean arrival. Their hold is repaired here,
+# with 60 ps in hand (run r06).
+set_input_delay {*}$clk_outside -min -60 $core_inputs
 set_output_delay {*}$clk_outside -max 300 $core_outputs
 set_output_delay {*}$clk_outside -min 0 $core_outputs
