@@ -145,6 +145,14 @@ if {$::pfe_mode ne "shift"} {
     # Responses back to hclk, as above
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 }
+# In shift the hclk tree reaches its registers some 500 ps before the clk
+# tree, and scan_en selects the scan input of every scan flop, so a D input
+# captures nothing there
+if {$::pfe_mode eq "shift"} {
+    set scan_flop_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
+    # AHB crossings into clk capture nothing at a scan flop's D input in shift
+    set_false_path -hold -from [get_clocks hclk] -to $scan_flop_inputs
+}
 # TAP requests into clk
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period
 # TAP requests into clk, as above

@@ -766,11 +766,23 @@ scanned.
   which can sit on either side, are moved.
 * Scan wiring stays under 4% of routed signal wirelength.
 
-With the plan's estimate of 8,000 flops in a partition at 8 threads, a
-partition chain is about 2,000 flops long and a load takes about 8 us at
-250 MHz. At 3 threads the chains are shorter, and the scan swap gives the
-figures. The chain definitions (order, inversion, lockup latches) are
-written from the stitched database for the hand-off.
+Each partition chain crosses the top three times: from its ``scan_in`` pin
+to its segment at the east end, from there to the partition, and from the
+partition's ``scan_out`` pin back to the west edge. In the functional modes
+a hop that starts at a pin or a lockup latch has half a cycle or less, so
+each of these ways runs through top flops no more than 250 um apart, and
+the partition's ``scan_out`` reaches them through a second lockup latch
+beside the pin. The top's own chains take their hclk flops first and their
+clk flops last, so that a clk flop drives ``scan_out``. The hclk tree is
+about 500 ps shorter than the clk tree, and in shift, where the tester
+drives both clocks in phase, the lockup latch between them covers that
+skew.
+
+With 20,499 flops in a partition at 3 threads and 44,065 at the top, the
+28 chains come out at about 5,900 to 6,000 flops each, and a load takes
+about 24 us at 250 MHz. The chain definitions (order, inversion, lockup
+latches) are written from the stitched database for the hand-off.
+
 
 Memory BIST
 -----------

@@ -170,9 +170,11 @@ puts "stepping flops: $stepper_count"
 set top_clk [lmap inst $top_clk {expr {[dict exists $::stepped $inst] ? [continue] : $inst}}]
 
 # Top chains: hclk flops fill the last chains first, so that few chains
-# cross between the clocks. The clk flops of each chain run in a loop out
-# from the west edge and back, then the hclk flops follow behind a lockup
-# latch.
+# cross between the clocks. A chain takes its hclk flops first, from the
+# west edge, and then its clk flops behind a lockup latch, in a loop out
+# from the west edge and back, so that a clk flop drives scan_out. The
+# hclk tree is some 500 ps shorter, and an hclk flop last missed the
+# output's hold in shift by 421 ps.
 set sizes [cut_evenly [lrepeat [expr {[llength $top_clk] + [llength $hclk_flops]}] 0] $scan_chains]
 set hclk_left [sort_by $hclk_flops x]
 set clk_sizes {}
@@ -191,14 +193,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set by_height [lrange $by_height $count end]
   lassign [cut_evenly $own 2] low high
   set order [concat [snake $low x 1 $scan_band] [snake $high x 0 $scan_band]]
-  set hclk_order [snake [lindex $hclk_parts $chain] x 0 $scan_band]
+  set hclk_order [snake [lindex $hclk_parts $chain] x 1 $scan_band]
   set feed [port_net scan_in\[$global\]]
   if {[llength $order] > 0 && [llength $hclk_order] > 0} {
-    set last_net [wire_chain $order $feed]
-    set latch [add_lockup scan_lockup_$global [lindex $order end] $last_net]
     set hclk_order [arrange_ends $hclk_order]
-    set last_net [wire_chain $hclk_order [[$latch findITerm Q] getNet]]
-    set members [concat $order [list $latch] $hclk_order]
+    set last_net [wire_chain $hclk_order $feed]
+    set latch [add_lockup scan_lockup_$global [lindex $hclk_order end] $last_net]
+    set order [arrange_ends $order]
+    set last_net [wire_chain $order [[$latch findITerm Q] getNet]]
+    set members [concat $hclk_order [list $latch] $order]
   } else {
     set members [arrange_ends [concat $order $hclk_order]]
     set last_net [wire_chain $members $feed]
