@@ -29,6 +29,7 @@ ci-function:
 # Synthesis and layout at full size. The top is placed on the routed
 # partition's views; its early sign-off then runs beside its routing.
 ci-layout:
+	$(MAKE) -j2 synth-top views-cluster
 	$(MAKE) place-cluster place-top
 	$(MAKE) check-floorplan
 	$(MAKE) -j2 ci-early ci-route
