@@ -113,6 +113,12 @@ set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 
+# The top's last chain starts on the hclk flops, so its scan input counts
+# against hclk
+set hclk_scan_input [get_ports {scan_in[27]}]
+set_input_delay {*}$hclk_outside -max $scan_budget $hclk_scan_input
+set_input_delay {*}$hclk_outside -min 0 $hclk_scan_input
+
 # Repair times scan_en at the functional period. Give it no outside delay
 # there, so that repair builds its tree and mends the shift hold paths
 # without chasing a budget that only shift has to meet. The scan inputs
