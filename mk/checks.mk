@@ -116,9 +116,9 @@ for mode in $(8); do \
     grep "^flat timing: .*\(WNS\|FAIL\|pass\)" $(1)/$${mode}_$$corner.log \
       || { tail -5 $(1)/$${mode}_$$corner.log; echo "flat timing: no result"; code=1; }; \
     if [ $$code -ne 0 ]; then \
-      if grep -q "^$(2):flat_timing:$$mode/$$corner[[:space:]]" $(FLAT_PENDING) 2>/dev/null \
+      if grep -q "^flat_timing:$(2):$$mode/$$corner[[:space:]]" $(FLAT_PENDING) 2>/dev/null \
         && grep -q "^flat timing: .*WNS" $(1)/$${mode}_$$corner.log; then \
-        echo "flat timing: $$mode at $$corner misses, listed as $(2):flat_timing:$$mode/$$corner"; listed=$$((listed + 1)); \
+        echo "flat timing: $$mode at $$corner misses, listed as flat_timing:$(2):$$mode/$$corner"; listed=$$((listed + 1)); \
       else failed=$$((failed + 1)); fi; \
     fi; \
   done; \

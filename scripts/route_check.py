@@ -50,7 +50,7 @@ def main():
         print(f"route check: FAIL, no pending list at {arguments.pending}")
         return 1
     keys = read_pending(arguments.pending)
-    key = f"{arguments.level}:router_violations"
+    key = f"router_violations:{arguments.level}"
 
     failed = 0
     counted = 0
