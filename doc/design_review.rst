@@ -124,7 +124,9 @@ are written up in ``tests/cases/model_*.txt``.
        arrival, far inside the 120 ps skew budget.
      - Minor
      - The clock plan states the 30 ps bound as well.
-     - Clock tree run (pending), sign-off port skew check (pending)
+     - Run r07: not met at the top. The bank port registers come 81 ps
+       early at SS and 76 ps late at FF against the mean arrival, and the
+       bank input setup miss at SS stands in the pending list
    * - DR-15
      - M/D/1 gives a mean queue, not the chance of exceeding a depth.
      - Minor

@@ -28,3 +28,6 @@ Each run that decided something has a short record beside it.
    * - ``r06_top_route.rst``
      - Side pins off the straps, an exact partition edge in the abstract,
        and 12 um port bands, which took the top to a clean route
+   * - ``r07_flat_timing.rst``
+     - The partition's core input hold margin, the top chains' order and
+       shift constraints, and the bank input setup miss left open

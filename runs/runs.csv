@@ -14,3 +14,5 @@ r05,213f09b,pfe_top,detail_place,-497,-20.0,,,,,97901,functional mode; issue reg
 r05,83f1a38,pfe_top,detail_place,-24,-0.80,,,,,97901,functional mode; stepping scan flops
 r06,83f1a38,pfe_top,detail_route,,,,0,781,,97901,pins under M6 straps and merged partition obstructions; ECO stopped
 r06,2780f83,pfe_top,final,,,,0,0,,97901,port bands of 12 um; 738 edges over the reserve
+r07,cb4c15c,pfe_top,final,-173.6,,-36.0,0,0,,97901,flat timing of both levels; worst hold at FF; clk skew 119.5 ps at SS
+r07,2ee630c,pfe_top,final,-300.9,,1.8,0,0,,97901,flat timing; worst setup on scan_in[27]; bank inputs -119 ps; clk skew 128.9 ps at SS
