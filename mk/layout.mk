@@ -126,6 +126,12 @@ $(LAYOUT_TOP_DIR)/1_floorplan.odb: $(LAYOUT_TOP_DIR)/1_floorplan.sha256 $(LAYOUT
 $(LAYOUT_TOP_DIR)/%.odb: $(LAYOUT_TOP_DIR)/%.sha256
 	$(call layout_run,pfe_top,$(LAYOUT_TOP_DIR),$(LAYOUT_TOP_NETLIST),$(LAYOUT_TOP_SDC),PARTITION_DIR=$(LAYOUT_CLUSTER_VIEWS) $(call layout_env,pfe_top,$*),$(notdir $(call layout_stage_script,pfe_top,$*)))
 
+# A first stage's stamp hashes the netlist and views, so those are built
+# before it, or a clean build would stamp a missing file and the next make
+# would lay the level out again
+$(LAYOUT_CLUSTER_DIR)/1_floorplan.sha256: $(LAYOUT_CLUSTER_NETLIST)
+$(LAYOUT_TOP_DIR)/1_floorplan.sha256: $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_VIEWS) $(LAYOUT_CLUSTER_VIEWS)/scan_chains.tsv
+
 # Each stage reads the database of the one before, and its stamp takes in
 # that stage's stamp
 $(foreach level_dir,$(LAYOUT_CLUSTER_DIR) $(LAYOUT_TOP_DIR),$(foreach stage,$(wordlist 2,99,$(LAYOUT_STAGES)),\
