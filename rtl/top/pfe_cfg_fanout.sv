@@ -29,22 +29,6 @@ module pfe_cfg_fanout
   output logic                  empty
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   logic [PARTS-1:0] waiting;
   logic [PARTS-1:0] waiting_next;
   logic             orphan_read;
@@ -114,9 +98,7 @@ module pfe_cfg_fanout
   assign empty = waiting == '0 && !cfg_valid && !tmpl_done;
 
   // One access at a time, and answers only from partitions asked
-  `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(tmpl_valid && waiting != '0));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (cfg_rvalid & ~waiting) == '0);
-  `endif
+  assert property (@(posedge clk) disable iff (!rst_n) !(tmpl_valid && waiting != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (cfg_rvalid & ~waiting) == '0);
 
 endmodule

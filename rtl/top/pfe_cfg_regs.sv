@@ -47,22 +47,6 @@ module pfe_cfg_regs
   input  logic                    hdr_accepted
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam logic [31:0] BLOCK_ID = 32'h5046_4501;
   localparam int THREAD_WORDS = CORES * 8 / 32;
 
@@ -316,9 +300,7 @@ module pfe_cfg_regs
     end
   end
 
-  `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) access_word == 64'(1) << access_addr[7:2]);
-  `endif
+  assert property (@(posedge clk) disable iff (!rst_n) access_word == 64'(1) << access_addr[7:2]);
 
   // Count accepted headers
   always_ff @(posedge clk) begin

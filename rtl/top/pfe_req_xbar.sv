@@ -23,22 +23,6 @@ module pfe_req_xbar
   output logic                        empty
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam int ENTRY_W = ADDR_W + TAG_W;
   localparam int CREDIT_W = $clog2(BANK_CREDITS + 1);
   localparam int COUNT_W = $clog2(VOQ_DEPTH + 1);
@@ -65,10 +49,8 @@ module pfe_req_xbar
       assign push[part][index] = in_valid[part] && bank == BANK_W'(index);
     end
 
-    `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !in_valid[part] || bank == bank_of(in_addr[part*ADDR_W +: ADDR_W]));
-    `endif
   end
 
   // One queue per partition and bank
@@ -189,16 +171,14 @@ module pfe_req_xbar
     assign bank_home[bank] = credit == CREDIT_W'(BANK_CREDITS);
 
     // Bank credits stay between zero and their depth
-    `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       open_next == (credit_next != '0));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       credit <= CREDIT_W'(BANK_CREDITS));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(bank_release[bank] && credit == CREDIT_W'(BANK_CREDITS)));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(bank_grant[bank] != '0 && !bank_ok[bank]));
-    `endif
   end
 
   always_comb begin
@@ -309,18 +289,14 @@ module pfe_req_xbar
     end
   end
 
-  `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(quiet && bank_req_valid != '0));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(quiet && bank_release != '0));
-  `endif
+  assert property (@(posedge clk) disable iff (!rst_n) !(quiet && bank_req_valid != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !(quiet && bank_release != '0));
 
   // The fill flags follow their queues
   for (genvar part = 0; part < PARTS; part++) begin : g_check
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
-      `ifndef SYNTHESIS
-      assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+      assert property (@(posedge clk) disable iff (!rst_n)
         not_empty[part][bank] == (count[part][bank] != '0));
-      `endif
     end
   end
 

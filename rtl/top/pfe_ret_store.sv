@@ -21,22 +21,6 @@ module pfe_ret_store
   output logic              empty
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam int ENTRIES = BANK_CREDITS;
   localparam int COUNT_W = $clog2(ENTRIES + 1);
 
@@ -216,10 +200,8 @@ module pfe_ret_store
   assign empty = occupied == '0;
 
   // Credits keep a free entry for every line in flight
-  `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(in_valid && occupied == '1));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(in_valid && in_dest >= PART_W'(PARTS)));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) (granted & ~choice) == '0);
-  `endif
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && occupied == '1));
+  assert property (@(posedge clk) disable iff (!rst_n) !(in_valid && in_dest >= PART_W'(PARTS)));
+  assert property (@(posedge clk) disable iff (!rst_n) (granted & ~choice) == '0);
 
 endmodule

@@ -22,22 +22,6 @@ module pfe_ret_xbar
   output logic                        empty
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam int CREDIT_W = $clog2(RET_CREDITS + 1);
 
   logic [BANKS-1:0]            pin_valid;
@@ -223,12 +207,10 @@ module pfe_ret_xbar
 
   // Return credits stay between zero and their depth
   for (genvar part = 0; part < PARTS; part++) begin : g_check
-    `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(credit_return[part] && part_credit[part] == CREDIT_W'(RET_CREDITS)));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       part_ok[part] == (part_credit[part] != '0) && store_ok[part] == part_ok[part]);
-    `endif
   end
 
 endmodule

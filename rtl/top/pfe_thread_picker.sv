@@ -24,22 +24,6 @@ module pfe_thread_picker
   output logic                      credits_home
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam int PART_THREADS = CORES_PER_PART * 8;
   localparam int CREDIT_W = $clog2(DSP_CREDITS + 1);
 
@@ -210,16 +194,14 @@ module pfe_thread_picker
     assign available[part] = candidate_valid[part] && credit_ok[part];
 
     // A release names a busy thread, and a pick a free one
-    `ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       (release_mask[part] & ~busy[part]) == '0);
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(taken[part] && (candidate_bits & busy[part]) != '0));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       !(credit_return[part] && credit[part] == CREDIT_W'(DSP_CREDITS)));
-    assert property (@(posedge clk) disable iff (!rst_n || !checks_armed)
+    assert property (@(posedge clk) disable iff (!rst_n)
       credit_ok[part] == (credit[part] != '0));
-    `endif
   end
 
   // Rotate over partitions

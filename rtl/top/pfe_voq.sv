@@ -16,22 +16,6 @@ module pfe_voq #(
   output logic [$clog2(DEPTH+1)-1:0] count
 );
 
-`ifndef SYNTHESIS
-  // Arm the assertions at the first reset, since every register may hold
-  // any value before it reaches them
-  logic checks_armed;
-
-  initial begin
-    checks_armed = 1'b0;
-  end
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      checks_armed <= 1'b1;
-    end
-  end
-`endif
-
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -85,9 +69,7 @@ module pfe_voq #(
   assign full = count == COUNT_W'(DEPTH);
 
   // The credit loop never lets a queue overflow or underflow
-  `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(push && full));
-  assert property (@(posedge clk) disable iff (!rst_n || !checks_armed) !(pop && count == '0));
-  `endif
+  assert property (@(posedge clk) disable iff (!rst_n) !(push && full));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count == '0));
 
 endmodule
