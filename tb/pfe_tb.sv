@@ -536,6 +536,16 @@ module pfe_tb;
       test_name = "workload";
     end
     progress($sformatf("test %s, clk period %0.4f ns", test_name, period_ns));
+    // Hold the design's assertions off until the first reset has reached
+    // its registers. From a random start the reset fan-out holds a released
+    // reset for the first cycles, with every register anywhere.
+    $assertoff(0, dut);
+    fork
+      begin
+        repeat (8) @(posedge clk);
+        $asserton(0, dut);
+      end
+    join_none
     apply_first_reset();
     case (test_name)
       "workload":    test_workload();
