@@ -54,7 +54,10 @@ failed four checks:
 * Gate simulation: from a random or all-ones start the top's registers
   behind its reset synchronizer and reset fan-out hold a released reset for
   the first cycles, and the RTL assertions on the bank credits fired before
-  any reset had reached them. The assertions now wait for the first reset.
+  any reset had reached them. The bench now holds the design's assertions
+  off until eight cycles into the first reset. (An arming flag in the RTL
+  did the same, but stood outside synthesis, which the sign-off design
+  check refuses; it was taken back.)
 * Mutants: seven survivors in the tracker, the write queue, the expander's
   kill logic, the return path and the buffer enable, which need better
   bench checks.
