@@ -747,6 +747,291 @@
     progress("edits with lines in flight done");
   endtask
 
+  // Partition 0 alone
+
+  // Enable every thread of partition 0 and none elsewhere.
+  task automatic enable_partition_zero();
+    logic [7:0] threads;
+    threads = 8'((1 << THREADS) - 1);
+    write_thread_enable(0, {4{threads}});
+    write_thread_enable(1, {16'h0, threads, threads});
+    for (int index = 2; index < 9; index++) begin
+      write_thread_enable(index, 32'h0);
+    end
+  endtask
+
+  function automatic logic [23:0] unused_handle();
+    logic [23:0] handle;
+    do begin
+      handle = 24'(random_word());
+    end while (expected.exists(int'(handle)) || dispatch_core.exists(int'(handle)));
+    return handle;
+  endfunction
+
+  // headers offered together, with the core and thread that each was given
+  localparam int BATCH_MAX = 48;
+  logic [23:0] batch_handle [BATCH_MAX];
+  int          batch_core   [BATCH_MAX];
+  int          batch_thread [BATCH_MAX];
+
+  bit batch_ok = 1'b1;
+
+  task automatic dispatch_batch(input int kind, input int count, input int limit = 400);
+    int waited;
+    int notified;
+    for (int index = 0; index < count; index++) begin
+      batch_handle[index] = unused_handle();
+      queue_header(make_header(kind), batch_handle[index], 14'd1500);
+    end
+    waited = 0;
+    notified = 0;
+    while (notified < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      notified = 0;
+      for (int index = 0; index < count; index++) begin
+        notified += int'(dispatch_core.exists(int'(batch_handle[index])));
+      end
+    end
+    if (notified < count) begin
+      fail($sformatf("%0d of %0d headers dispatched after %0d cycles", notified, count, limit));
+      show_waiting_cores();
+      batch_ok = 1'b0;
+      return;
+    end
+    for (int index = 0; index < count; index++) begin
+      batch_core[index] = dispatch_core[int'(batch_handle[index])];
+      batch_thread[index] = dispatch_thread[int'(batch_handle[index])];
+    end
+  endtask
+
+  // Read every word of the batch once its template lines are in. One
+  // partition's return port takes a line a cycle, so the lines of a whole
+  // batch come in over more than HIT_AGE cycles.
+  task automatic read_batch(input int count);
+    for (int index = 0; index < count; index++) begin
+      wait_template_fetched(batch_core[index], batch_thread[index], 300);
+    end
+    wait_cycles(40);
+    for (int index = 0; index < count; index++) begin
+      queue_all_words(batch_core[index], batch_thread[index]);
+    end
+    for (int core = 0; core < 6; core++) begin
+      wait_reads(core);
+    end
+  endtask
+
+  task automatic release_batch(input int count);
+    int waited;
+    bit busy;
+    for (int index = 0; index < count; index++) begin
+      push_release(batch_core[index], batch_thread[index]);
+    end
+    waited = 0;
+    busy = 1'b1;
+    while (busy && waited < 100) begin
+      @(posedge clk);
+      waited++;
+      busy = 1'b0;
+      for (int index = 0; index < count; index++) begin
+        busy |= thread_busy[batch_core[index]][batch_thread[index]];
+      end
+    end
+  endtask
+
+  // Offer headers back to back and release each thread of the first cores
+  // of partition 0 between one and latest cycles after its dispatch notice,
+  // so that releases meet dispatches still queued for expansion and lines
+  // still in flight.
+  task automatic release_storm(input int cores, input int count, input int latest);
+    int release_at [6][8];
+    int waited;
+    bit pending;
+    for (int core = 0; core < 6; core++) begin
+      for (int thread = 0; thread < 8; thread++) begin
+        release_at[core][thread] = -1;
+      end
+    end
+    for (int index = 0; index < count; index++) begin
+      queue_header(make_header(KIND_IPV4_TCP), unused_handle(), 14'd1500);
+    end
+    waited = 0;
+    pending = 1'b1;
+    while (pending && waited < 20 * count) begin
+      @(posedge clk);
+      waited++;
+      pending = header_queue.size() != 0 || hdr_valid || expected.size() != 0;
+      for (int core = 0; core < cores; core++) begin
+        for (int thread = 0; thread < THREADS; thread++) begin
+          if (release_at[core][thread] == -1 && thread_busy[core][thread]) begin
+            release_at[core][thread] = cycle + random_range(1, latest);
+          end else if (release_at[core][thread] == cycle) begin
+            push_release(core, thread);
+            release_at[core][thread] = -2;
+          end else if (release_at[core][thread] == -2 && !thread_busy[core][thread]) begin
+            release_at[core][thread] = -1;
+          end
+          pending |= release_at[core][thread] != -1;
+        end
+      end
+    end
+    if (pending) begin
+      fail($sformatf("%0d headers with early releases not done after %0d cycles", count, waited));
+      show_waiting_cores();
+      batch_ok = 1'b0;
+    end
+  endtask
+
+  // Wait until every template line of a thread has been requested.
+  task automatic wait_template_fetched(input int core, input int thread, input int limit);
+    int waited;
+    waited = 0;
+    while ((thread_template[core][thread] & ~thread_fetched[core][thread]) != 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    expect_template_fetched(core, thread);
+  endtask
+
+  // Dispatch a packet to every thread of core 0, release the last one at
+  // its notice while the others are still being expanded ahead of it, and
+  // give its thread the next packet. With one more packet after them, a
+  // round takes five entries of the expander's queue.
+  task automatic release_behind_expansion();
+    logic [23:0] last;
+    int waited;
+
+    for (int index = 0; index < THREADS; index++) begin
+      last = unused_handle();
+      queue_header(make_header(KIND_IPV4_TCP), last, 14'd1500);
+    end
+    waited = 0;
+    while (!dispatch_core.exists(int'(last)) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!dispatch_core.exists(int'(last))) begin
+      fail($sformatf("header 0x%06h got no dispatch notice", last));
+      batch_ok = 1'b0;
+      return;
+    end
+    push_release(0, dispatch_thread[int'(last)]);
+    dispatch_batch(KIND_IPV4_TCP, 1);
+    if (!batch_ok) begin
+      return;
+    end
+    wait_cycles(10);
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (thread_busy[0][thread]) begin
+        push_release(0, thread);
+      end
+    end
+    dispatch_batch(KIND_IPV4_TCP, 1);
+    if (!batch_ok) begin
+      return;
+    end
+    release_batch(1);
+    wait_cycles(20);
+  endtask
+
+  task automatic partition_zero_checks();
+    int held_core [BATCH_MAX];
+    int held_thread [BATCH_MAX];
+    int held_count;
+
+    enable_partition_zero();
+    set_core_mode(MODE_HOLD);
+
+    // early releases, then every thread given a packet again
+    release_storm(6, 36, 12);
+    if (!batch_ok) begin
+      return;
+    end
+    wait_cycles(40);
+    dispatch_batch(KIND_IPV4_TCP, 6 * THREADS);
+    if (!batch_ok) begin
+      return;
+    end
+    read_batch(6 * THREADS);
+    release_batch(6 * THREADS);
+    progress("threads of partition 0 free again after early releases");
+
+    // Notices and reads for released threads must leave their next packets
+    // unedited.
+    wait_cycles(30);
+    for (int index = 0; index < 6 * THREADS; index++) begin
+      send_edit(batch_core[index], batch_thread[index], 40, 4);
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        push_read(batch_core[index], 128 * FLAG_UNDEFINED + 16 * batch_thread[index] + 2 * slot);
+      end
+    end
+    for (int core = 0; core < 6; core++) begin
+      wait_reads(core);
+    end
+    wait_cycles(30);
+    dispatch_batch(KIND_IPV4_TCP, 6 * THREADS);
+    if (!batch_ok) begin
+      return;
+    end
+    read_batch(6 * THREADS);
+    progress("notices and reads for released threads ignored");
+
+    // Cores 1 to 5 keep their packets, so that core 0 alone takes new ones.
+    held_count = 0;
+    for (int index = 0; index < 6 * THREADS; index++) begin
+      if (batch_core[index] == 0) begin
+        push_release(0, batch_thread[index]);
+      end else begin
+        held_core[held_count] = batch_core[index];
+        held_thread[held_count] = batch_thread[index];
+        held_count++;
+      end
+    end
+    wait_cycles(40);
+    for (int round = 0; round < pfe_pkg::DSP_CREDITS && batch_ok; round++) begin
+      release_behind_expansion();
+    end
+    for (int index = 0; index < held_count; index++) begin
+      batch_core[index] = held_core[index];
+      batch_thread[index] = held_thread[index];
+    end
+    release_batch(held_count);
+    wait_cycles(40);
+    progress("releases behind queued dispatches checked");
+
+    // template fetches while demand fetches take the request port, with
+    // class 1 (IPv6) fetching line 0 and the reads asking for lines 1 to 7
+    dispatch_batch(KIND_IPV6_UDP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    for (int index = 0; index < 6; index++) begin
+      held_core[index] = batch_core[index];
+      held_thread[index] = batch_thread[index];
+      for (int word = 2; word < WORDS; word++) begin
+        push_read(held_core[index], 16 * held_thread[index] + word);
+      end
+    end
+    dispatch_batch(KIND_IPV4_TCP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    for (int index = 0; index < 6; index++) begin
+      wait_template_fetched(batch_core[index], batch_thread[index], 200);
+    end
+    for (int core = 0; core < 6; core++) begin
+      wait_reads(core);
+    end
+    release_batch(6);
+    for (int index = 0; index < 6; index++) begin
+      batch_core[index] = held_core[index];
+      batch_thread[index] = held_thread[index];
+    end
+    release_batch(6);
+    wait_cycles(40);
+    progress("templates fetched behind demand fetches");
+  endtask
+
   // misses
   task automatic test_misses();
     logic [255:0] words;
@@ -863,6 +1148,8 @@
     drain();
     extra_reads = 0;
     progress("mixed traffic done");
+
+    partition_zero_checks();
   endtask
 
   // registers
