@@ -56,6 +56,7 @@ if {[info exists spine_regions]} {
   }
   set halo [expr {round([lindex $macro_halo 1] * $dbu)}]
   set band [expr {round($stage_band * $dbu)}]
+  set east_band [expr {round($east_band_width * $dbu)}]
   set middle_low [expr {$spine_low + $halo + $band}]
   set middle_high [expr {$spine_high - $halo - $band}]
 
@@ -89,7 +90,7 @@ if {[info exists spine_regions]} {
       }
     } else {
       set width [expr {round([dict get $areas $key] / $region_density / ($middle_high - $middle_low))}]
-      set east_end [expr {[$die xMax] - ([dict exists $members east_edge] ? $band : 0)}]
+      set east_end [expr {[$die xMax] - ([dict exists $members east_edge] ? $east_band : 0)}]
       switch $key {
         west {set box [list [$die xMin] $middle_low [expr {[$die xMin] + $width}] $middle_high]}
         east {set box [list [expr {$east_end - $width}] $middle_low $east_end $middle_high]}

@@ -71,6 +71,10 @@ set channel_density 0
 # of its area at 30 um. At 12 um the middle band grows to about 134 um,
 # and the crossbars' east-west wiring gets over a third more tracks.
 set stage_band 12.0
+# The bank port registers keep a band of 30 um along the east edge. At 12 um
+# their 2,496 cells overflowed the global route where the bank wires turn
+# into the crossbars.
+set east_band_width 30.0
 # The crossbars filled their region at 0.65 and the global route overflowed
 # there, while the middle of the spine stayed sparse. At 0.5 the east
 # region spreads about 290 um along the spine.
