@@ -31,3 +31,6 @@ Each run that decided something has a short record beside it.
    * - ``r07_flat_timing.rst``
      - The partition's core input hold margin, the top chains' order and
        shift constraints, and the bank input setup miss left open
+   * - ``r08_signoff.rst``
+     - The final layouts from a clean build, and the partition's whole
+       sign-off run with its slack and IR misses

@@ -16,3 +16,5 @@ r06,83f1a38,pfe_top,detail_route,,,,0,781,,97901,pins under M6 straps and merged
 r06,2780f83,pfe_top,final,,,,0,0,,97901,port bands of 12 um; 738 edges over the reserve
 r07,cb4c15c,pfe_top,final,-173.6,,-36.0,0,0,,97901,flat timing of both levels; worst hold at FF; clk skew 119.5 ps at SS
 r07,2ee630c,pfe_top,final,-300.9,,1.8,0,0,,97901,flat timing; worst setup on scan_in[27]; bank inputs -119 ps; clk skew 128.9 ps at SS
+r08,e49baac,pfe_top,final,-86.8,,-4.4,0,0,,97901,flat timing of both levels in a clean build; 722 edges over the reserve; clk skew 122.6 ps at SS
+r08,12177aa,pfe_cluster,signoff,-3.9,-0.028,,0,0,39594,61256,whole sign-off: slack and IR fail; IR 1.30% VDD

@@ -1,0 +1,140 @@
+# Bingley-PFE
+
+Bingley-PFE is the packet prefetch engine of one quadrant of a 3.2 Tb/s
+router NPU, in ASAP7 at 1.5 GHz. Every cycle it takes one 64-byte header
+window with its packet handle, parses Ethernet, VLAN, MPLS, IPv4/IPv6 and L4,
+classifies the packet into one of 64 template classes, picks a free thread of
+one of the quadrant's 36 cores, and fetches the 32-byte lines that the class
+template names from eight packet-memory banks into that core's local buffer.
+Core reads that hit return within 6 cycles. Six identical hardened
+partitions (`pfe_cluster`, one per six-core cluster, seven 64x256 SRAM macros
+each) sit under a top (`pfe_top`) that holds the dispatcher, the request and
+return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
+28 scan chains and March C- on all 42 macros.
+
+![Routed top level](doc/images/pfe_top.png)
+
+The routed top of run r07 (M5 to M7), as `make route-top` draws it with
+`flow/picture.tcl`: six partitions in two rows of three around the spine,
+the dispatcher and control at the west end and the crossbars at the east
+end beside the bank pins.
+
+## Targets and results
+
+| Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
+|---|---|---|---|---|
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS (`hdr_valid` into the thread picker), hold 4.4 ps short at FF (bank inputs): **missed** | r08, e49baac |
+| Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
+| Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
+| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS) | 485 to 608 ps (SS), flat | r08, e49baac |
+| Clock skew through both levels | at most 120 ps | 73 ps (SS) | 123 ps (SS), flat: **missed** | r08, e49baac |
+| Port registers near the mean arrival (DR-14) | within 30 ps | judged by the sign-off clocks check, see run r08 | Bank port registers 81 ps early at SS, 76 ps late at FF: **missed** | r07, 2ee630c |
+| SLVT share | at most 35% of cells | 11.0% | 8.9% | routed netlists of r07 |
+| Utilization | 62% in partitions | 61% routed, 58% placed | 69% of the spine rows | r04, 12177aa |
+| Plain channels at the top | at most 12 um | | 10.4 um | r06 |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | not run at the top | r08, 12177aa |
+| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,911 to 5,976 (1.1% under) | r06, 2ee630c |
+| Scan wiring | under 4% of routed signal wiring | 4.00% of the placed estimate | 3.92% of the placed estimate | r06, 2ee630c |
+| Router violations | 0 | 0 | 0 | r04, r06 |
+| Global route overflow | none | 47 edges over the 25% reserve, none over all tracks | 722 over the reserve, none over all tracks | r08, e49baac |
+| Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
+| Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
+| Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,256 after synthesis, 84,990 routed | 97,901 after synthesis, 173,564 routed; 683,504 in all | r04, r07 |
+| RTL coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches, both levels together | | make coverage-check, d3ab9e3 |
+
+## Status
+
+Not signed off. Both levels are routed at full size with no router
+violation and have GDS, and the partition has been through a whole
+sign-off run (run r08); the top has not, since its timing sessions take
+about 16 minutes for each mode and corner. `signoff/pending` lists what is
+open. CI takes about an hour, most of it in the top's mutants and layout.
+
+Closed:
+
+- The whole RTL and the 12-run testbench, with dispatch at one header per
+  cycle and every review case (DR-01 to DR-15, SR-1 to SR-6) covered by a
+  test or run, as `doc/design_review.rst` gives.
+- Floorplan, power grid, placement-ordered scan with lockup latches,
+  clock trees, routing with a timing ECO stage, GDS and views at both
+  levels, and equivalence of the routed netlists with the RTL.
+- Hold in every mode at SS and FF across both levels (run r07), and the
+  project's own scan shift, four-state and BIST netlist checks on the
+  routed netlists (run r08).
+
+Open:
+
+- Top timing: in flat timing of both levels, `hdr_valid` into the thread
+  picker misses setup by 87 ps at SS and the bank inputs miss hold by
+  4.4 ps at FF (run r08). The port registers at both ends of the spine sit
+  far from the mean clock arrival, which also breaks the 30 ps bound of
+  DR-14 and takes the skew through both levels to 123 ps, over the 120 ps
+  target (runs r07, r08).
+- Partition: setup 3.9 ps short at SS on 23 core input paths, and a static
+  drop of 1.30% against its 0.6% share at two clock buffers beside a macro
+  (run r08).
+- The whole sign-off run of the top, its IR drop and the sum of both
+  levels' drops, and the layout figures script, which needs both levels'
+  sign-off reports.
+
+RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
+commit 213f09b (the request issue register); an assertion change made in
+between was taken back. A later RTL change needs a reason from a report,
+a review or a failing test.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`, is
+
+    make ci
+
+It runs the reference model's checks and the project checks' own cases,
+RTL coverage, the sign-off command's function checks (lock, design, bench
+and mutants) at both levels, synthesis, placement and routing of both
+levels at full size, the floorplan and scan check, the routing check, the
+sign-off slack check of each routed level, equivalence of the routed
+netlists with the RTL, and the early sign-off run on each placed database.
+Other targets:
+
+| Target | What it does |
+|---|---|
+| `make bench-run` | Every run of the top-level testbench (Verilator) |
+| `make part-test`, `make top-test` | Unit benches of the partition and the top |
+| `make coverage-check` | Line and branch coverage of the RTL, at least 90% |
+| `make model-test`, `make model-queues` | Reference model self-checks and the crossbar queue simulation |
+| `make model` | The two protocol models (needs the Murphi compiler `rumur`; outside CI) |
+| `make synth-cluster`, `make synth-top` | Synthesis of each level |
+| `make place-cluster`, `make place-top` | Floorplan, power grid, scan, placement |
+| `make route-cluster`, `make route-top` | Clock tree, routing, timing ECO, final database and reports |
+| `make gds-cluster`, `make gds-top`, `make views-cluster`, `make views-top` | GDS, LEF and Liberty views for the hand-off |
+| `make check-floorplan`, `make route-check` | The placed design against the floorplan and scan targets; router violations against the pending list |
+| `make checks`, `make check-cases` | The project's own sign-off scripts (scan shift, four-state reset, BIST on the netlist, flat timing, layout figures), and each on a bad input |
+| `make equiv` | Equivalence of the synthesized and routed netlists with the RTL |
+
+Keep `build/` outside the repository by making it a link to a scratch disk
+before the first build. The chain definitions for the test program are
+`build/pfe_cluster/layout/scan_chains.tsv` and
+`build/pfe_top/layout/scan_chains.tsv`, and the BIST sequence is the one
+that the BIST section of the interface specification gives.
+
+## Tools
+
+The sign-off command `signoff` is a required tool: a level is signed off
+only by its verdict SIGNOFF PASS, and `signoff/pending` lists what is not met
+yet. Synthesis, layout, simulation and equivalence use the team's tools,
+whose versions and commands are in [tools/](tools/README.rst). The open
+tools used besides them are Verilator (bench, lint and coverage), Yosys
+(lint), OpenROAD (pictures), KLayout (GDS merge), Python 3 with NumPy, and
+the Murphi compiler `rumur` for the protocol models.
+
+## Documents
+
+- [doc/specification.rst](doc/specification.rst): the design, its clocking,
+  floorplan, power, clock tree, scan and BIST, with the main sizes derived
+- [doc/interface.rst](doc/interface.rst): every port and register, enough to
+  verify from
+- [doc/design_review.rst](doc/design_review.rst): the review findings, their
+  fixes and the runs that cover them
+- [doc/coverage.rst](doc/coverage.rst): what the coverage figure counts
+- [runs/](runs/README.rst): the run table and the records of the runs that
+  decided something
