@@ -6,6 +6,8 @@ recording: the stage reached, worst setup slack (WNS) and total negative
 slack (TNS) at the slow corner, worst hold slack, global-route overflow,
 router DRC count and core area. Empty fields were not measured in that run.
 Each run that decided something has a short record beside it.
+``signoff.csv`` is written by the sign-off command (``signoff run ...
+--record``) with the main figures of the last whole run at each level.
 
 .. list-table::
    :header-rows: 1

@@ -32,13 +32,17 @@ below judged the final partition.
      - 61% of the core
      - 69% of the spine rows
 
-Whole sign-off of the partition (``signoff run signoff/pfe_cluster.toml``,
-1 h 48 min at 6 cores on a loaded machine):
+Whole sign-off of the partition (``signoff run signoff/pfe_cluster.toml
+--record``, 2 h 29 min at 6 cores on a loaded machine), with its figures in
+``runs/signoff.csv``:
 
 .. code-block:: text
 
    PASS  size, structure, placement, grid, design, equiv, lvs, crossings,
-         macros, rtl, bench, coverage, corners, routing, gatesim, drc, mutants
+         macros, rtl, bench, coverage, corners, routing, gatesim, drc, mutants,
+         exceptions, clocks, constrained, sdc, parasitics, power, lock
+   FAIL  electrical  fail port_buffers: 1 ports meet logic with no buffer or pad
+                     between: core_ed_valid[5]
    FAIL  slack  setup/func/SS: -0.003877 ns, core_rl_thread[15] to
                 release_select[42]$_DFF_P_/D; 23 of 42877 endpoints miss,
                 by 0.02795 ns in all (also capture and mbist at SS)
@@ -56,6 +60,10 @@ Whole sign-off of the partition (``signoff run signoff/pfe_cluster.toml``,
   the same total power (98 mW), so the cause is the buffers' place and not
   the grid. Keeping clock buffers off the row ends beside the macros is
   the cure, and is not done yet.
+* The ECO stage resized or removed the port buffer of one core input; the
+  stage should hold the port buffers as it holds the scan enable tree.
+* The clocks check passed, so the partition's port registers sit within
+  the bound of the mean arrival (DR-14 at the partition).
 * The gate simulation passed in all 24 runs, from three random starts and
   all ones, with the bench holding the assertions off until the first
   reset (commit 84b5ff4). The mutants check passed with the directed

@@ -28,7 +28,7 @@ end beside the bank pins.
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
 | Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS) | 485 to 608 ps (SS), flat | r08, e49baac |
 | Clock skew through both levels | at most 120 ps | 73 ps (SS) | 123 ps (SS), flat: **missed** | r08, e49baac |
-| Port registers near the mean arrival (DR-14) | within 30 ps | judged by the sign-off clocks check, see run r08 | Bank port registers 81 ps early at SS, 76 ps late at FF: **missed** | r07, 2ee630c |
+| Port registers near the mean arrival (DR-14) | within 30 ps | met: the sign-off clocks check passed, 20 of 20 items | Bank port registers 81 ps early at SS, 76 ps late at FF: **missed** | r07, 2ee630c |
 | SLVT share | at most 35% of cells | 11.0% | 8.9% | routed netlists of r07 |
 | Utilization | 62% in partitions | 61% routed, 58% placed | 69% of the spine rows | r04, 12177aa |
 | Plain channels at the top | at most 12 um | | 10.4 um | r06 |
@@ -70,9 +70,10 @@ Open:
   far from the mean clock arrival, which also breaks the 30 ps bound of
   DR-14 and takes the skew through both levels to 123 ps, over the 120 ps
   target (runs r07, r08).
-- Partition: setup 3.9 ps short at SS on 23 core input paths, and a static
-  drop of 1.30% against its 0.6% share at two clock buffers beside a macro
-  (run r08).
+- Partition: setup 3.9 ps short at SS on 23 core input paths, a static
+  drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
+  and one core input left without its port buffer by the ECO stage
+  (run r08). Its other 24 sign-off checks passed.
 - The whole sign-off run of the top, its IR drop and the sum of both
   levels' drops, and the layout figures script, which needs both levels'
   sign-off reports.
