@@ -152,12 +152,12 @@ if {$::pfe_mode ne "shift"} {
     set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 }
 # In shift the hclk tree reaches its registers some 500 ps before the clk
-# tree, and scan_en selects the scan input of every scan flop, so a D input
-# captures nothing there
+# tree, and scan_en selects the scan input of every scan flop, so a clk
+# flop's D input captures nothing from hclk there
 if {$::pfe_mode eq "shift"} {
-    set scan_flop_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
-    # AHB crossings into clk capture nothing at a scan flop's D input in shift
-    set_false_path -hold -from [get_clocks hclk] -to $scan_flop_inputs
+    set clk_flop_inputs [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
+    # AHB crossings into clk capture nothing at a clk flop's D input in shift
+    set_false_path -hold -from [get_clocks hclk] -to $clk_flop_inputs
 }
 # TAP requests into clk
 set_max_delay -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk] $clk_period

@@ -44,6 +44,12 @@ modes = ["func", "capture", "mbist"]
 input_ns = [0.0, 0.3333]
 output_ns = [0.0, 0.3333]
 
+# hresetn is the AHB fabric's reset, released on an hclk edge, and keeps
+# the AHB budget
+[[timing.port]]
+name = ["hresetn"]
+input_ns = [0.0, 0.800]
+
 # clk reset pin, released through its synchronizer. hresetn is a bus input
 # of hclk, released on an hclk edge by the fabric, and needs no entry.
 [[crossing]]
