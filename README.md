@@ -90,11 +90,15 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's checks and the project checks' own cases,
-RTL coverage, the sign-off command's function checks (lock, design, bench
-and mutants) at both levels, synthesis, placement and routing of both
-levels at full size, the floorplan and scan check, the routing check, the
-sign-off slack check of each routed level, equivalence of the routed
-netlists with the RTL, and the early sign-off run on each placed database.
+RTL coverage, the sign-off command's function checks (lock, design and
+bench at both levels, mutants at the top), synthesis, placement and
+routing of both levels at full size, the floorplan and scan check, the
+routing check, the flat timing of both levels in every mode at SS and FF
+against `signoff/pending`, equivalence of the routed netlists with the
+RTL, and the early sign-off run on each placed database. It fails on an
+unconstrained endpoint, a constraint that matches nothing, an illegal
+macro or an unconnected supply (early sign-off), and on a router
+violation or negative slack that `signoff/pending` does not list.
 Other targets:
 
 | Target | What it does |
