@@ -48,7 +48,8 @@ Not signed off. Both levels are routed at full size with no router
 violation and have GDS, and the partition has been through a whole
 sign-off run (run r08); the top has not, since its timing sessions take
 about 16 minutes for each mode and corner. `signoff/pending` lists what is
-open. CI takes about an hour, most of it in the top's mutants and layout.
+open. CI took 54 minutes on a clean clone of commit 6a4713c, most of it in
+the top's layout, its early sign-off and its mutants.
 
 Closed:
 
