@@ -2,6 +2,10 @@
 include = "signoff/pfe_top.limits.toml"
 design = "designs/pfe_top.json"
 
+# The top is read flat with its six partitions, about 680,000 instances:
+# every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/pfe_top/synth/pfe_top.v"
 def = "build/pfe_top/final/pfe_top.def"
