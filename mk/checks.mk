@@ -100,7 +100,7 @@ define flat_run
 @missing=""; for file in $(4) $(5) $(6) $(7); do test -f $$file || missing="$$missing $$file"; done; \
   if [ -n "$$missing" ]; then echo "flat timing: FAIL, missing$$missing"; exit 1; fi
 @mkdir -p $(1)
-@rm -f $(1)/*.tsv
+@rm -f $(1)/*.tsv $(1)/*.ports
 @$(CHECKS_RUN) scripts/checks/flat_names.py --partition $(3) --netlist $(4) --spef $(5) \
   --out $(1)/named
 @failed=0; listed=0; runs=0; \
@@ -176,7 +176,7 @@ check-layout-figures-case:
 	  --cluster-def $(FIGURES_CASE)/cluster.def --top-def $(FIGURES_CASE)/top.def \
 	  --partition-lef $(FIGURES_CASE)/pfe_cluster.lef --top-chains $(FIGURES_CASE)/chains.tsv \
 	  --flat-dir $(FIGURES_CASE)/flat --cluster-report $(FIGURES_CASE)/partition_report.json \
-	  --top-report $(FIGURES_CASE)/top_report.json,FAIL (SLVT share|plain channels|scan chain balance|scan wiring share|clock insertion|clock skew|IR sum),7)
+	  --top-report $(FIGURES_CASE)/top_report.json,FAIL (SLVT share|plain channels|scan chain balance|scan wiring share|clock insertion|clock skew|port registers, top|IR sum),8)
 
 FLAT_CASE := $(CHECKS_CASES)/flat
 flat-timing-case:

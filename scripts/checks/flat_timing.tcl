@@ -105,17 +105,22 @@ if {![info exists setup_wns] || ![info exists hold_wns]} {
   puts "flat timing: FAIL, no worst slack in the report"
   exit 1
 }
+# Insertion spans both edges. Skew is taken within one edge (rise to rise,
+# fall to fall), since the registers see the same edge of the clock: the
+# spread from the earliest rising to the latest falling arrival is no skew.
 set clock {}
 set latencies [dict create]
 foreach line [split $latency \n] {
   regexp {^Clock (\S+)} $line -> clock
   if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency} $line -> low high] && $clock ne ""} {
+    set skew [expr {$high - $low}]
     if {[dict exists $latencies $clock]} {
-      lassign [dict get $latencies $clock] old_low old_high
+      lassign [dict get $latencies $clock] old_low old_high old_skew
       set low [expr {min($low, $old_low)}]
       set high [expr {max($high, $old_high)}]
+      set skew [expr {max($skew, $old_skew)}]
     }
-    dict set latencies $clock [list $low $high]
+    dict set latencies $clock [list $low $high $skew]
   }
 }
 if {[dict size $latencies] == 0} {
@@ -123,13 +128,107 @@ if {[dict size $latencies] == 0} {
   exit 1
 }
 foreach clock [dict keys $latencies] {
-  lassign [dict get $latencies $clock] low high
-  puts $summary [join [list $mode $corner $clock $setup_wns $hold_wns $low $high [format %.2f [expr {$high - $low}]]] \t]
-  puts [format "flat timing: %s %s %s: setup WNS %s, hold WNS %s, insertion %s to %s ps, skew %.2f ps" \
-    $mode $corner $clock $setup_wns $hold_wns $low $high [expr {$high - $low}]]
+  lassign [dict get $latencies $clock] low high skew
+  puts $summary [join [list $mode $corner $clock $setup_wns $hold_wns $low $high [format %.2f $skew]] \t]
+  puts [format "flat timing: %s %s %s: setup WNS %s, hold WNS %s, insertion %s to %s ps, skew %.2f ps within an edge" \
+    $mode $corner $clock $setup_wns $hold_wns $low $high $skew]
 }
 close $summary
 puts "flat timing: wrote $report"
+
+# Port registers against their level's mean clock arrival (DR-14): at
+# the top, the top's registers that an input port reaches or that reach an
+# output port, against the mean of the top's registers; in each copy of
+# the partition, those of its own ports, against the copy's mean. Clock,
+# reset and test enable pins lead to every register and are left out.
+set skip_pins {clk hclk tck rst_n trst_n scan_en test_mode}
+set ports_file [open [file rootname $report].ports w]
+foreach clock_object [all_clocks] {
+  set clock [get_name $clock_object]
+  # Rising-edge arrival at each register, midway between its early and
+  # late value; macros are no registers here
+  set arrival [dict create]
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match fakeram* [get_property $cell ref_name]]} {
+      continue
+    }
+    set early [$pin arrival rise min]
+    set late [$pin arrival rise max]
+    if {abs($early) > 1e-6 || abs($late) > 1e-6} {
+      continue
+    }
+    dict set arrival [get_full_name $cell] [expr {($early + $late) / 2 * 1e12}]
+  }
+  if {[dict size $arrival] == 0} {
+    continue
+  }
+  foreach level [concat top $copies] {
+    if {$level eq "top"} {
+      set inputs [get_ports -filter "direction == input" *]
+      set outputs [get_ports -filter "direction == output" *]
+      set inside {name {expr {[string first / $name] < 0}}}
+    } else {
+      set inputs [get_pins -quiet $level/* -filter "direction == input"]
+      set outputs [get_pins -quiet $level/* -filter "direction == output"]
+      set inside [list name [format {string match {%s/*} $name} $level]]
+    }
+    set inputs [lmap pin $inputs {
+      set bare [regsub {\[\d+\]$} [lindex [split [get_full_name $pin] /] end] {}]
+      if {$bare in $skip_pins} continue
+      set pin
+    }]
+    # Mean of the level's registers
+    set times {}
+    dict for {name time} $arrival {
+      if {[apply $inside $name]} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    # Registers on the level's port paths
+    set port_registers [dict create]
+    if {[llength $inputs] > 0} {
+      foreach pin [get_fanout -from $inputs -endpoints_only] {
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $arrival $name] && [apply $inside $name]} {
+          dict set port_registers $name 1
+        }
+      }
+    }
+    if {[llength $outputs] > 0} {
+      foreach pin [get_fanin -to $outputs -startpoints_only] {
+        if {[$pin is_top_level_port]} {
+          continue
+        }
+        set name [get_full_name [$pin instance]]
+        if {[dict exists $arrival $name] && [apply $inside $name]} {
+          dict set port_registers $name 1
+        }
+      }
+    }
+    set worst 0.0
+    set worst_name ""
+    foreach name [dict keys $port_registers] {
+      set offset [expr {[dict get $arrival $name] - $mean}]
+      if {$worst_name eq "" || abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_name $name
+      }
+    }
+    if {$worst_name eq ""} {
+      continue
+    }
+    puts $ports_file [join [list $mode $corner $clock $level [dict size $port_registers] \
+      [format %.2f $mean] [format %.2f $worst] $worst_name] \t]
+    puts [format "flat timing: %s %s %s port registers of %s: %d, worst %+.2f ps from the level's mean of %.2f ps, at %s" \
+      $mode $corner $clock $level [dict size $port_registers] $worst $mean $worst_name]
+  }
+}
+close $ports_file
 
 # Judge the slack
 if {$setup_wns < 0 || $hold_wns < 0} {

@@ -26,9 +26,10 @@ CHAIN_SPREAD_MAX = 0.05
 SCAN_SHARE_MAX = 0.04
 INSERTION_MAX = 650.0
 SKEW_MAX = 120.0
+PORT_OFFSET_MAX = 30.0
 IR_LIMIT = 3.0
 IR_POWER_FACTOR = 1.25
-FIGURES = ("slvt", "utilization", "channels", "balance", "scan_wiring", "clock", "ir")
+FIGURES = ("slvt", "utilization", "channels", "balance", "scan_wiring", "clock", "port_registers", "ir")
 
 
 # Readers
@@ -378,6 +379,31 @@ def figure_clock(figures, flat_dir):
                   f"{skew[0]:.1f} ps at most, in {skew[1]} at {skew[2]} (at most {SKEW_MAX:.0f} ps)")
 
 
+def figure_port_registers(figures, flat_dir):
+    """Port registers against their level's mean arrival (DR-14), from the
+    flat timing runs: at the top and in each copy of the partition."""
+    files = sorted(glob.glob(os.path.join(flat_dir or "", "*.ports")))
+    if not flat_dir or not files:
+        raise CheckError(f"no port register summary in {flat_dir}: run flat timing first")
+    worst = {}
+    for path in files:
+        with open(path, newline="") as handle:
+            for fields in csv.reader(handle, delimiter="\t"):
+                if len(fields) != 8:
+                    raise CheckError(f"{path}: cannot read {fields}")
+                mode, corner, clock, level, count, mean, offset, register = fields
+                key = "top" if level == "top" else "partition"
+                if key not in worst or abs(float(offset)) > abs(worst[key][0]):
+                    worst[key] = (float(offset), mode, corner, clock, register, level)
+    for key in ("top", "partition"):
+        if key not in worst:
+            raise CheckError(f"the port register summaries in {flat_dir} have no {key} level")
+        offset, mode, corner, clock, register, level = worst[key]
+        figures.judge(f"port registers, {key}", abs(offset) <= PORT_OFFSET_MAX,
+                      f"{offset:+.1f} ps from the mean of {level} at {register}, {clock} in {mode} at "
+                      f"{corner} (within {PORT_OFFSET_MAX:.0f} ps)")
+
+
 def figure_ir(figures, reports):
     drops = []
     for level, path in reports:
@@ -440,6 +466,8 @@ def main():
                 figure_scan_wiring(figures, cluster, top, macros)
             elif name == "clock":
                 figure_clock(figures, args.flat_dir)
+            elif name == "port_registers":
+                figure_port_registers(figures, args.flat_dir)
             elif name == "ir":
                 figure_ir(figures, [("partition", args.cluster_report), ("top", args.top_report)])
         except CheckError as error:
