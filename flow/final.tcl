@@ -2,12 +2,38 @@
 
 source [file dirname [info script]]/common.tcl
 load_stage 12_eco
+set block [ord::get_db_block]
 
 # Fill every gap in the rows and tie the fillers to the supplies
 filler_placement $fill_cells
 global_connect
 check_placement
 report_design_area
+
+# Give every port's net the port's name. A buffer that repair puts at an
+# output port gets a new net to the pin, while the port's old net, still
+# named after the port, stays on the driver's side; a reader that joins
+# pins and nets by name then finds that net driven twice (the top's
+# partition scan outputs, run r09).
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if {$net eq "NULL" || [$net getName] eq $name} {
+    continue
+  }
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    set suffix 0
+    while {[$block findNet ${name}_int$suffix] ne "NULL"} {
+      incr suffix
+    }
+    $other rename ${name}_int$suffix
+  }
+  $net rename $name
+  incr renamed
+}
+puts "nets renamed after their ports: $renamed"
 
 # Write the final database, DEF and netlist before extraction, which would
 # drop the router's patches
