@@ -107,15 +107,20 @@ if {$::pfe_mode eq "shift"} {
 } else {
     set scan_budget [expr {$clk_period / 2}]
 }
-set scan_inputs [get_ports {scan_en scan_in*}]
+# The top's last chain starts on the hclk flops, so its scan input counts
+# against hclk alone. An input delay with a reference pin cannot be
+# replaced, so scan_in[27] stays out of the clk group.
+set hclk_scan_input [get_ports {scan_in[27]}]
+set scan_inputs [get_ports scan_en]
+for {set chain 0} {$chain < 27} {incr chain} {
+    lappend scan_inputs [get_ports "scan_in\[$chain\]"]
+}
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
 set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
 
-# The top's last chain starts on the hclk flops, so its scan input counts
-# against hclk
-set hclk_scan_input [get_ports {scan_in[27]}]
+# scan_in[27] against hclk
 set_input_delay {*}$hclk_outside -max $scan_budget $hclk_scan_input
 set_input_delay {*}$hclk_outside -min 0 $hclk_scan_input
 
