@@ -124,9 +124,12 @@ are written up in ``tests/cases/model_*.txt``.
        arrival, far inside the 120 ps skew budget.
      - Minor
      - The clock plan states the 30 ps bound as well.
-     - Run r07: not met at the top. The bank port registers come 81 ps
-       early at SS and 76 ps late at FF against the mean arrival, and the
-       bank input setup miss at SS stands in the pending list
+     - Run r09: met. In flat timing of both routed levels, every mode at
+       SS and FF, the top's port registers lie within 10.5 ps of the top's
+       mean arrival and each partition copy's within 20.7 ps of the copy's
+       mean (``make flat-timing``, judged by ``make
+       check-layout-figures``). Run r07 had read the bank port registers
+       81 ps from the mean on the layout of commit 2ee630c
    * - DR-15
      - M/D/1 gives a mean queue, not the chance of exceeding a depth.
      - Minor
