@@ -743,8 +743,202 @@
     send_edit(core, thread, 33, -2);
     read_all(core, thread);
     release_thread(core, thread);
-    enable_all_threads();
     progress("edits with lines in flight done");
+
+    release_while_edits_wait();
+    progress("notices waiting behind other edits dropped by their release");
+    edit_beside_held_thread();
+    enable_all_threads();
+    progress("hits of a thread beside an edited one checked");
+  endtask
+
+  // Every core holds packets on thread 0 and its last thread. Thread 0 is
+  // edited, which must leave the last thread's lines in place, so its reads
+  // are hits. With no miss waiting and no line arriving for the core, the
+  // stream of hits must find ready high in every cycle.
+  int ready_drops [CORES];
+  bit counting_drops = 1'b0;
+
+  task automatic count_ready_drops();
+    while (counting_drops) begin
+      @(posedge clk);
+      for (int core = 0; core < core_total; core++) begin
+        ready_drops[core] += int'(core_rd_valid[core] && core_rd_ready[core] !== 1'b1);
+      end
+    end
+  endtask
+
+  // Present a notice for one thread of every core at once, and wait until
+  // every edit has ended.
+  task automatic send_edits_everywhere(input int thread, input int offset, input int delta);
+    int accepted [CORES];
+    int pending;
+    for (int core = 0; core < core_total; core++) begin
+      accepted[core] = edits_accepted[core];
+      request_thread[core] = thread;
+      request_offset[core] = offset;
+      request_delta[core] = delta;
+      edit_request[core] = 1'b1;
+    end
+    pending = 1;
+    while (pending != 0) begin
+      @(posedge clk);
+      pending = 0;
+      for (int core = 0; core < core_total; core++) begin
+        pending += int'(edits_accepted[core] == accepted[core] || core_ed_ready[core] !== 1'b1);
+      end
+    end
+    wait_cycles(40);
+  endtask
+
+  task automatic edit_beside_held_thread();
+    localparam int LAST = THREADS - 1;
+    logic [23:0] handles [$];
+    logic [7:0] threads;
+
+    // packets on thread 0 and the last thread of every core
+    threads = 8'(1 | (1 << LAST));
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, {4{threads}});
+    end
+    for (int index = 0; index < 2 * CORES; index++) begin
+      handles.push_back(queue_fresh_header(KIND_IPV4_TCP));
+    end
+    wait_dispatched(handles);
+    wait_cycles(40);
+    send_edits_everywhere(0, 20, -4);
+
+    // every word of the last thread, back to back
+    ready_drops = '{default: 0};
+    counting_drops = 1'b1;
+    fork
+      count_ready_drops();
+    join_none
+    for (int core = 0; core < core_total; core++) begin
+      queue_all_words(core, LAST);
+    end
+    for (int core = 0; core < core_total; core++) begin
+      wait_reads(core);
+    end
+    counting_drops = 1'b0;
+    for (int core = 0; core < core_total; core++) begin
+      if (ready_drops[core] != 0) begin
+        fail($sformatf("core %0d dropped ready %0d times under a stream of hits with no miss waiting", core,
+                       ready_drops[core]));
+      end
+    end
+
+    // The last thread's first notice, away from thread 0's edit point,
+    // must start a record of its own.
+    send_edits_everywhere(LAST, 40, 6);
+    for (int core = 0; core < core_total; core++) begin
+      queue_all_words(core, LAST);
+    end
+    for (int core = 0; core < core_total; core++) begin
+      wait_reads(core);
+      push_release(core, 0);
+      push_release(core, LAST);
+    end
+    wait_cycles(40);
+  endtask
+
+  // Give a header a handle that is neither expected nor dispatched, and
+  // queue it.
+  function automatic logic [23:0] queue_fresh_header(input int kind);
+    logic [23:0] handle;
+    handle = 24'(random_word());
+    while (expected.exists(int'(handle)) || dispatch_core.exists(int'(handle))) begin
+      handle = 24'(random_word());
+    end
+    queue_header(make_header(kind), handle, 14'(random_range(64, 1518)));
+    return handle;
+  endfunction
+
+  task automatic wait_dispatched(input logic [23:0] handles [$]);
+    int waited;
+    waited = 0;
+    foreach (handles[index]) begin
+      while (!dispatch_core.exists(int'(handles[index])) && waited < 2000) begin
+        @(posedge clk);
+        waited++;
+      end
+    end
+    if (waited >= 2000) begin
+      fail("headers got no dispatch notice after 2000 cycles");
+    end
+  endtask
+
+  // In every partition, cores 0 to 3 present notices in the same cycle, so
+  // that core 3's notice waits behind three edits. Its thread is released
+  // meanwhile and given a new packet, which must read unedited, because
+  // the waiting notice belonged to the former packet.
+  localparam int WAITING_CORE = 3;
+
+  task automatic release_while_edits_wait();
+    logic [23:0] handles [$];
+    logic [23:0] fresh [$];
+    logic [31:0] enables [9];
+    int accepted [CORES];
+    int core;
+    int pending;
+
+    // thread 0 of cores 0 to 3 in each partition, each with a packet
+    enables = '{default: 32'h0};
+    for (core = 0; core < core_total; core++) begin
+      if (core % 6 <= WAITING_CORE) begin
+        enables[core / 4][8 * (core % 4)] = 1'b1;
+      end
+    end
+    for (int index = 0; index < 9; index++) begin
+      write_thread_enable(index, enables[index]);
+    end
+    for (int index = 0; index < PARTS * (WAITING_CORE + 1); index++) begin
+      handles.push_back(queue_fresh_header(KIND_IPV4_TCP));
+    end
+    wait_dispatched(handles);
+    wait_cycles(40);
+
+    // present all notices at once
+    for (core = 0; core < core_total; core++) begin
+      accepted[core] = edits_accepted[core];
+      if (core % 6 <= WAITING_CORE) begin
+        request_thread[core] = 0;
+        request_offset[core] = 20;
+        request_delta[core] = 8;
+        edit_request[core] = 1'b1;
+      end
+    end
+    pending = 1;
+    while (pending != 0) begin
+      @(posedge clk);
+      pending = 0;
+      for (core = 0; core < core_total; core++) begin
+        pending += int'(core % 6 <= WAITING_CORE && edits_accepted[core] == accepted[core]);
+      end
+    end
+
+    // release the waiting core's thread, with a header ready for it
+    for (int part = 0; part < PARTS; part++) begin
+      fresh.push_back(queue_fresh_header(KIND_VLAN_IPV4_UDP));
+      push_release(6 * part + WAITING_CORE, 0);
+    end
+    wait_dispatched(fresh);
+    foreach (fresh[index]) begin
+      core = dispatch_core[int'(fresh[index])];
+      if (core % 6 != WAITING_CORE || dispatch_thread[int'(fresh[index])] != 0) begin
+        fail($sformatf("header 0x%06h went to core %0d, not to a released thread", fresh[index], core));
+      end
+      queue_all_words(core, 0);
+    end
+    for (core = 0; core < core_total; core++) begin
+      wait_reads(core);
+    end
+    for (core = 0; core < core_total; core++) begin
+      if (core % 6 <= WAITING_CORE) begin
+        push_release(core, 0);
+      end
+    end
+    wait_cycles(40);
   endtask
 
   // Partition 0 alone
@@ -1153,6 +1347,10 @@
   endtask
 
   // registers
+  function automatic logic [31:0] rule_pattern(input int rule);
+    return (32'(rule) * 32'h0104_1041) ^ 32'hA5C3_0F96;
+  endfunction
+
   task automatic test_ahb();
     logic [31:0] data;
     logic error;
@@ -1238,6 +1436,31 @@
     rule = '0;
     write_rule(63, rule);
     read_register_expect(reg_rule(63, 3), 32'h0);
+
+    // give every rule its own value word and read each back
+    for (int first = 0; first < 64; first += 16) begin
+      u_ahb.list_write = '{default: 1'b1};
+      u_ahb.list_size = '{default: 3'd2};
+      for (int index = 0; index < 16; index++) begin
+        u_ahb.list_addr[index] = reg_rule(first + index, 0);
+        u_ahb.list_wdata[index] = rule_pattern(first + index);
+        rules[first + index].value[31:0] = rule_pattern(first + index);
+      end
+      u_ahb.run_list(16);
+    end
+    for (int first = 0; first < 64; first += 16) begin
+      u_ahb.list_write = '{default: 1'b0};
+      for (int index = 0; index < 16; index++) begin
+        u_ahb.list_addr[index] = reg_rule(first + index, 0);
+      end
+      u_ahb.run_list(16);
+      for (int index = 0; index < 16; index++) begin
+        if (u_ahb.list_rdata[index] != rule_pattern(first + index)) begin
+          fail($sformatf("rule %0d word 0 read 0x%08h, expected 0x%08h", first + index, u_ahb.list_rdata[index],
+                         rule_pattern(first + index)));
+        end
+      end
+    end
     progress("rule registers checked");
 
     // templates are held until word 7, and every partition holds them
@@ -1398,6 +1621,21 @@
     end
     set_dispatch(1'b1);
     progress("BIST from the TAP passed");
+
+    // A start requested while clk is in reset finds the sequencer in reset,
+    // so no run may follow and nothing may be refused once clk leaves it.
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    u_tap.request_bist();
+    repeat (4) @(posedge tck);
+    @(posedge clk);
+    #(period_ns * 0.21);
+    rst_n = 1'b1;
+    wait_for_window_end();
+    repeat (8) @(posedge tck);
+    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+    progress("TAP start during a clk reset dropped");
   endtask
 
   // Return the time of the first clk edge at which BIST holds core 0's read
