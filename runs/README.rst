@@ -36,3 +36,9 @@ Each run that decided something has a short record beside it.
    * - ``r08_signoff.rst``
      - The final layouts from a clean build, and the partition's whole
        sign-off run with its slack and IR misses
+   * - ``r09_top_signoff.rst``
+     - Flat timing read anew, the port register measure, the final
+       stage's port net names and the top's whole sign-off run
+   * - ``r10_trial_repairs.rst``
+     - A trial, on a branch, of the partition's open items and of a larger
+       hold margin at the top

@@ -18,3 +18,6 @@ r07,cb4c15c,pfe_top,final,-173.6,,-36.0,0,0,,97901,flat timing of both levels; w
 r07,2ee630c,pfe_top,final,-300.9,,1.8,0,0,,97901,flat timing; worst setup on scan_in[27]; bank inputs -119 ps; clk skew 128.9 ps at SS
 r08,e49baac,pfe_top,final,-86.8,,-4.4,0,0,,97901,flat timing of both levels in a clean build; 722 edges over the reserve; clk skew 122.6 ps at SS
 r08,12177aa,pfe_cluster,signoff,-3.9,-0.028,,0,0,39594,61256,whole sign-off: slack and IR fail; IR 1.30% VDD
+r09,e1dcaa4,pfe_top,final,-86.8,,-4.4,0,0,,97901,flat timing of both levels; 6052 endpoints short at SS; skew within an edge 108.2 ps at SS; port registers within 10.5 ps (top) and 20.7 ps (partitions)
+r10,121becb,pfe_cluster,final,3.5,,7.7,0,0,39594,61256,trial on a branch; the flow's own report; port buffers held through repair
+r10,121becb,pfe_top,final,-116.3,,0.5,0,0,,97901,trial on a branch; flat timing; 10 ps top hold margin; 988 edges over the reserve

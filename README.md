@@ -14,28 +14,28 @@ return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
 
 ![Routed top level](doc/images/pfe_top.png)
 
-The routed top of run r07 (M5 to M7), as `make route-top` draws it with
-`flow/picture.tcl`: six partitions in two rows of three around the spine,
-the dispatcher and control at the west end and the crossbars at the east
-end beside the bank pins.
+The routed top (M5 to M7) that run r09 signs off, as `make route-top` draws
+it with `flow/picture.tcl`: six partitions in two rows of three around the
+spine, the dispatcher and control at the west end and the crossbars at the
+east end beside the bank pins.
 
 ## Targets and results
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS (`hdr_valid` into the thread picker), hold 4.4 ps short at FF (bank inputs): **missed** | r08, e49baac |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS on 6,052 input port paths, hold 4.4 ps short at FF on 12 bank and scan inputs: **missed**. The top's whole sign-off run r09 had not reached its slack check at this commit | r08; r09, e1dcaa4 |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
-| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS) | 485 to 608 ps (SS), flat | r08, e49baac |
-| Clock skew through both levels | at most 120 ps | 73 ps (SS) | 123 ps (SS), flat: **missed** | r08, e49baac |
-| Port registers near the mean arrival (DR-14) | within 30 ps | met: the sign-off clocks check passed, 20 of 20 items | Bank port registers 81 ps early at SS, 76 ps late at FF: **missed** | r07, 2ee630c |
-| SLVT share | at most 35% of cells | 11.0% | 8.9% | routed netlists of r07 |
-| Utilization | 62% in partitions | 61% routed, 58% placed | 69% of the spine rows | r04, 12177aa |
-| Plain channels at the top | at most 12 um | | 10.4 um | r06 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | not run at the top | r08, 12177aa |
-| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,911 to 5,976 (1.1% under) | r06, 2ee630c |
-| Scan wiring | under 4% of routed signal wiring | 4.00% of the placed estimate | 3.92% of the placed estimate | r06, 2ee630c |
-| Router violations | 0 | 0 | 0 | r04, r06 |
+| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS, r08) | 485 to 608 ps (SS), flat | r09, e1dcaa4 |
+| Clock skew through both levels | at most 120 ps | 73 ps (SS, r08) | 108 ps within an edge (SS), flat | r09, e1dcaa4 |
+| Port registers near the mean arrival (DR-14) | within 30 ps | 20.7 ps from each copy's mean, flat; the sign-off clocks check passed (r08) | 10.5 ps from the top's mean, flat | r09, e1dcaa4 |
+| SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
+| Utilization | 62% in partitions | 61.7% routed, 58% placed | 69% of the spine rows | r09, r04 |
+| Plain channels at the top | at most 12 um | | 10.37 um | r09 |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | Not yet read: the top's whole run r09 had not reached its ir check at this commit | r08 |
+| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r09, e1dcaa4 |
+| Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
+| Router violations | 0 | 0 | 0 | r08, r09 |
 | Global route overflow | none | 47 edges over the 25% reserve, none over all tracks | 722 over the reserve, none over all tracks | r08, e49baac |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
@@ -45,11 +45,15 @@ end beside the bank pins.
 ## Status
 
 Not signed off. Both levels are routed at full size with no router
-violation and have GDS, and the partition has been through a whole
-sign-off run (run r08); the top has not, since its timing sessions take
-about 16 minutes for each mode and corner. `signoff/pending` lists what is
-open. CI took 54 minutes on a clean clone of commit 6a4713c, most of it in
-the top's layout, its early sign-off and its mutants.
+violation and have GDS. The partition has been through a whole sign-off
+run (run r08). The top's whole run (run r09, on the layouts that this
+commit builds) had passed lock, size, structure, design, bench, coverage,
+placement, gatesim and mutants, and failed equiv and rtl on the
+partitions' rewired scan inputs, when this commit was made; its timing
+sessions run one at a time, about 20 minutes each, and the rest of the run
+waits for them. `signoff/pending` lists what is open. CI took 48 minutes on
+a clean clone of commit 9902c0b, whose final DEFs equal, byte for byte,
+those that run r09 judges.
 
 Closed:
 
@@ -57,27 +61,38 @@ Closed:
   cycle and every review case (DR-01 to DR-15, SR-1 to SR-6) covered by a
   test or run, as `doc/design_review.rst` gives.
 - Floorplan, power grid, placement-ordered scan with lockup latches,
-  clock trees, routing with a timing ECO stage, GDS and views at both
-  levels, and equivalence of the routed netlists with the RTL.
-- Hold in every mode at SS and FF across both levels (run r07), and the
-  project's own scan shift, four-state and BIST netlist checks on the
+  clock trees, routing with a timing ECO stage, GDS at both levels, the
+  partition's views, and equivalence of the routed netlists with the RTL.
+- Clock insertion (608 ps), skew within an edge (108 ps) and the port
+  registers' distance from their level's mean (10.5 ps at the top, 20.7 ps
+  in the partitions) through both levels, and every layout figure of the
+  project's own script but the IR sum (run r09).
+- The project's own scan shift, four-state and BIST netlist checks on the
   routed netlists (run r08).
 
 Open:
 
-- Top timing: in flat timing of both levels, `hdr_valid` into the thread
-  picker misses setup by 87 ps at SS and the bank inputs miss hold by
-  4.4 ps at FF (run r08). The port registers at both ends of the spine sit
-  far from the mean clock arrival, which also breaks the 30 ps bound of
-  DR-14 and takes the skew through both levels to 123 ps, over the 120 ps
-  target (runs r07, r08).
+- Flat timing of both levels: 6,052 endpoints miss setup at SS by up to
+  87 ps, and 12 miss hold at FF by up to 4.4 ps, almost all on input port
+  paths. Each port budget counts from the register nearest the mean clock
+  arrival, about 530 ps into the trees, and the 5% derates on that
+  register's clock path and on the capturing register's cost about 100 ps
+  of the cycle at SS. Margins trade one corner against the other here
+  (run r10); a shorter tree would help (run r09).
+- The top's whole sign-off run: its timing, power, IR, DRC, LVS,
+  crossings and the checks that follow them, the top's IR drop and the
+  sum of both levels' drops. Its equivalence and RTL checks compare the
+  partitions' scan inputs, which the scan stitch rewires and which the
+  configuration cannot name as inserted; the project's own proof of the
+  routed top (`make equiv-final-top`) stands in (run r09).
+- Mutants: the top's check catches 27 of 30 and 17 of 20 with the bench of
+  commit 9902c0b (CI). Six survivors are left at the top and three in the
+  partition, each with the reason it was not caught in run r09's record.
 - Partition: setup 3.9 ps short at SS on 23 core input paths, a static
   drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
-  and one core input left without its port buffer by the ECO stage
-  (run r08). Its other 24 sign-off checks passed.
-- The whole sign-off run of the top, its IR drop and the sum of both
-  levels' drops, and the layout figures script, which needs both levels'
-  sign-off reports.
+  and one core input left without its port buffer by setup repair
+  (run r08). Its other 24 sign-off checks passed. Run r10 tried fixes for
+  all three on a branch, which have had no sign-off run yet.
 
 RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
 commit 213f09b (the request issue register); an assertion change made in
