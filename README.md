@@ -86,8 +86,8 @@ Open:
   configuration cannot name as inserted; the project's own proof of the
   routed top (`make equiv-final-top`) stands in (run r09).
 - Mutants: the top's check catches 27 of 30 and 17 of 20 with the bench of
-  commit 9902c0b (CI). Six survivors are left at the top and three in the
-  partition, each with the reason it was not caught in run r09's record.
+  commit 9902c0b (CI). Six survivors are left at the top, each with its
+  reason in run r09's record, and three in the partition from run r08.
 - Partition: setup 3.9 ps short at SS on 23 core input paths, a static
   drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
   and one core input left without its port buffer by setup repair
