@@ -115,6 +115,29 @@ the run was not complete when this record was written:
                 u_dispatcher.u_classifier.field_mask_lo[11] ...
                 fail macros: 24 of 3756 macro inputs differ from the RTL
 
+Three of its twelve timing sessions had ended, each after about 20
+minutes (slack from ``timing/MODE/CORNER/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Worst setup slack
+     - Worst hold slack
+   * - capture at SS
+     - -97.7 ps, 3,891 endpoints (``hdr_valid`` into the thread picker)
+     - +22.1 ps
+   * - capture at TT
+     - +24.3 ps
+     - +12.1 ps
+   * - shift at FF
+     - +1781 ps
+     - -2.5 ps, one endpoint (``bank_ret_data[854]``)
+
+The setup misses at SS are the same input port paths as in flat timing:
+2,168 at the bank return port registers, 1,332 at the partitions' core
+input pins and the rest behind the header inputs.
+
 The RTL wires each partition's four scan inputs straight to ``scan_in``
 ports, and the scan stitch feeds them from the top's stepping flops and
 lockup latches. The configuration can list only ports of the final
