@@ -136,7 +136,7 @@ minutes (slack from ``timing/MODE/CORNER/sta.tsv``):
 
 The setup misses at SS are the same input port paths as in flat timing:
 2,168 at the bank return port registers, 1,332 at the partitions' core
-input pins and the rest behind the header inputs.
+input pins and 391 in the dispatcher.
 
 The RTL wires each partition's four scan inputs straight to ``scan_in``
 ports, and the scan stitch feeds them from the top's stepping flops and
