@@ -134,9 +134,9 @@ minutes (slack from ``timing/MODE/CORNER/sta.tsv``):
      - +1781 ps
      - -2.5 ps, one endpoint (``bank_ret_data[854]``)
 
-The setup misses at SS are the same input port paths as in flat timing:
-2,168 at the bank return port registers, 1,332 at the partitions' core
-input pins and 391 in the dispatcher.
+The setup misses at SS lie where flat timing puts them: 2,168 at the bank
+return port registers, 1,340 at the partitions' core input pins, 381 in
+the dispatcher and 2 at the return crossbar's output registers.
 
 The RTL wires each partition's four scan inputs straight to ``scan_in``
 ports, and the scan stitch feeds them from the top's stepping flops and
