@@ -76,9 +76,13 @@ Results
 What it decided
 ---------------
 
-* The port buffer hold and the clock cells' move are ready for the main
-  line; the partition's drop has still to be read by the sign-off
-  command's ``ir`` check on the trial's layout.
+* Holding the port buffers is not enough. The sign-off command's
+  electrical check on the trial's partition (``--only ir,electrical``)
+  found ``core_ed_offset[6]`` meeting logic with no buffer: the ECO's setup
+  repair had moved one load from behind the held buffer onto the port's
+  own net. The port nets must be held as well. The partition's drop had
+  not been read when this record was written.
+* The clock cells' move is ready for the main line.
 * Ten ps of hold margin at the top close flat hold at FF, and cost 30 ps
   of flat setup at SS on the same input port paths, which miss either way.
   Flat setup of these paths cannot be closed by margins: their window is
