@@ -92,7 +92,9 @@ Open:
   drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
   and one core input left without its port buffer by setup repair
   (run r08). Its other 24 sign-off checks passed. Run r10 tried fixes for
-  all three on a branch, which have had no sign-off run yet.
+  all three on a branch. Its electrical check still found one port without
+  a buffer, since the ECO moved a load onto the port's net, and its drop
+  has not been read yet.
 
 RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
 commit 213f09b (the request issue register); an assertion change made in
