@@ -115,7 +115,7 @@ the run was not complete when this record was written:
                 u_dispatcher.u_classifier.field_mask_lo[11] ...
                 fail macros: 24 of 3756 macro inputs differ from the RTL
 
-Three of its twelve timing sessions had ended, each after about 20
+Five of its twelve timing sessions had ended, each after about 20
 minutes (slack from ``timing/MODE/CORNER/sta.tsv``):
 
 .. list-table::
@@ -124,15 +124,18 @@ minutes (slack from ``timing/MODE/CORNER/sta.tsv``):
    * - Session
      - Worst setup slack
      - Worst hold slack
-   * - capture at SS
+   * - func and capture at SS
      - -97.7 ps, 3,891 endpoints (``hdr_valid`` into the thread picker)
      - +22.1 ps
    * - capture at TT
      - +24.3 ps
      - +12.1 ps
+   * - capture at FF
+     - +78.0 ps
+     - -2.5 ps, one endpoint (``bank_ret_data[854]``)
    * - shift at FF
      - +1781 ps
-     - -2.5 ps, one endpoint (``bank_ret_data[854]``)
+     - -2.5 ps, the same endpoint
 
 The setup misses at SS lie where flat timing puts them: 2,168 at the bank
 return port registers, 1,340 at the partitions' core input pins, 381 in
