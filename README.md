@@ -23,7 +23,7 @@ east end beside the bank pins.
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS on 6,052 input port paths, hold 4.4 ps short at FF on 12 bank and scan inputs: **missed**. The top's whole sign-off run r09 had not reached its slack check at this commit | r08; r09, e1dcaa4 |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS on 6,052 input port paths, hold 4.4 ps short at FF on 12 bank and scan inputs: **missed**. The top's whole sign-off run r09, 5 of 12 timing sessions: setup 97.7 ps short at SS, hold 2.5 ps short at FF: **missed** | r08; r09, e1dcaa4 |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
 | Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS, r08) | 485 to 608 ps (SS), flat | r09, e1dcaa4 |
@@ -49,9 +49,10 @@ violation and have GDS. The partition has been through a whole sign-off
 run (run r08). The top's whole run (run r09, on the layouts that this
 commit builds) had passed lock, size, structure, design, bench, coverage,
 placement, gatesim and mutants, and failed equiv and rtl on the
-partitions' rewired scan inputs, when this commit was made; its timing
+partitions' rewired scan inputs, when this commit was made. Its timing
 sessions run one at a time, about 20 minutes each, and the rest of the run
-waits for them. `signoff/pending` lists what is open. CI took 48 minutes on
+waits for them: the first five missed setup by up to 97.7 ps at SS and
+hold by 2.5 ps at FF, on the input port paths that flat timing finds. `signoff/pending` lists what is open. CI took 48 minutes on
 a clean clone of commit 9902c0b, whose final DEFs equal, byte for byte,
 those that run r09 judges.
 
