@@ -89,11 +89,14 @@ from = ["u_ctrl.u_bist_seq.tap_status[*"]
 reason = "BIST status snapshot for MBIST_STATUS, held from the acknowledge flag until the next status request"
 
 # The layout flow swaps flops for scan flops and stitches the chains
+# The stitch feeds the partitions' scan inputs from the top's stepping
+# flops and lockup latches, where the RTL wires them to the scan_in ports.
+# Hold both at 0, since they only act with scan_en high.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "scan_in*" = 0, "g_part*.u_cluster/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after the first placement, so the RTL ties the top's scan_out low"
+reason = "scan chains are stitched after the first placement, so the RTL ties the top's scan_out low and wires the partitions' scan inputs straight to the ports"
 
 # Lockup latches that the scan stitch adds between clock domains and levels
 [[allow]]

@@ -82,10 +82,9 @@ Open:
   (run r10); a shorter tree would help (run r09).
 - The top's whole sign-off run: its timing, power, IR, DRC, LVS,
   crossings and the checks that follow them, the top's IR drop and the
-  sum of both levels' drops. Its equivalence and RTL checks compare the
-  partitions' scan inputs, which the scan stitch rewires and which the
-  configuration cannot name as inserted; the project's own proof of the
-  routed top (`make equiv-final-top`) stands in (run r09).
+  sum of both levels' drops. Its equivalence and RTL checks pass since
+  the configuration holds the partitions' scan inputs, which the scan
+  stitch rewires, at 0 with the scan enable (run r11).
 - Mutants: the top's check catches 27 of 30 and 17 of 20 with the bench of
   commit 9902c0b (CI). Six survivors are left at the top, each with its
   reason in run r09's record, and three in the partition from run r08.
