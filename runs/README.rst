@@ -42,3 +42,6 @@ Each run that decided something has a short record beside it.
    * - ``r10_trial_repairs.rst``
      - A trial, on a branch, of the partition's open items and of a larger
        hold margin at the top
+   * - ``r12_slvt_hold_trial.rst``
+     - Where the input port paths lose their cycle, and a trial, on a
+       branch, of SLVT hold buffers

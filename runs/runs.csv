@@ -21,3 +21,5 @@ r08,12177aa,pfe_cluster,signoff,-3.9,-0.028,,0,0,39594,61256,whole sign-off: sla
 r09,e1dcaa4,pfe_top,final,-86.8,,-4.4,0,0,,97901,flat timing of both levels; 6052 endpoints short at SS; skew within an edge 108.2 ps at SS; port registers within 10.5 ps (top) and 20.7 ps (partitions)
 r10,121becb,pfe_cluster,final,3.5,,7.7,0,0,39594,61256,trial on a branch; the flow's own report; port buffers held through repair
 r10,121becb,pfe_top,final,-116.3,,0.5,0,0,,97901,trial on a branch; flat timing; 10 ps top hold margin; 988 edges over the reserve
+r12,c2eda26,pfe_cluster,final,9.9,,9.4,0,0,39594,61256,trial on a branch; the flow's own report; SLVT hold buffers
+r12,c2eda26,pfe_top,final,-128.7,-231.6,3.4,0,0,,97901,trial on a branch; flat timing func; SLVT hold buffers; 800 edges over the reserve; 48432 hold buffers
