@@ -546,7 +546,7 @@ module pfe_tb;
         $asserton(0, dut);
       end
     join_none
-    apply_first_reset();
+    apply_first_reset(test_name == "tap");
     case (test_name)
       "workload":    test_workload();
       "aligned_2k":  test_aligned();

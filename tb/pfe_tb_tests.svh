@@ -53,19 +53,41 @@
   endtask
 
   // resets at the start of every run
-  task automatic apply_first_reset();
+  bit first_start_sent;
+
+  // Ask for BIST from the TAP once it leaves its reset, while clk is still
+  // in its first reset.
+  task automatic start_in_first_reset();
+    wait (trst_n);
+    repeat (2) @(posedge tck);
+    u_tap.request_bist();
+    repeat (4) @(posedge tck);
+    first_start_sent = 1'b1;
+  endtask
+
+  task automatic apply_first_reset(input bit tap_start = 1'b0);
     // Give the asynchronous resets a falling edge ahead of the first clock
     // edge. From a random start a simulator may see none at time 0, and the
     // reset synchronizers would then hold a released reset for a cycle.
+    first_start_sent = !tap_start;
     rst_n = 1'b1;
     trst_n = 1'b1;
     #(period_ns / 8.0);
     rst_n = 1'b0;
     hresetn = 1'b0;
     trst_n = 1'b0;
+    if (tap_start) begin
+      fork
+        start_in_first_reset();
+      join_none
+    end
     fork
       begin
         repeat (20) @(posedge clk);
+        if (!first_start_sent) begin
+          wait (first_start_sent);
+          @(posedge clk);
+        end
         #(period_ns / 3.0);
         rst_n = 1'b1;
       end
@@ -954,6 +976,14 @@
     end
   endtask
 
+  task automatic enable_partition_zero_threads(input logic [7:0] threads);
+    write_thread_enable(0, {4{threads}});
+    write_thread_enable(1, {16'h0, threads, threads});
+    for (int index = 2; index < 9; index++) begin
+      write_thread_enable(index, 32'h0);
+    end
+  endtask
+
   function automatic logic [23:0] unused_handle();
     logic [23:0] handle;
     do begin
@@ -1226,6 +1256,214 @@
     progress("templates fetched behind demand fetches");
   endtask
 
+  // Ignored notices ahead of template fetches
+
+  // Enable the threads of cores 0 and 1 of one partition and none
+  // elsewhere, writing only the registers that change.
+  task automatic enable_first_cores(input int part);
+    for (int index = 0; index < 9; index++) begin
+      logic [31:0] value;
+      logic [31:0] current;
+      value = '0;
+      current = '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        int core;
+        core = 4 * index + slot;
+        for (int thread = 0; thread < THREADS; thread++) begin
+          current[8 * slot + thread] = thread_enable[core][thread];
+          value[8 * slot + thread] = core == 6 * part || core == 6 * part + 1;
+        end
+      end
+      if (value != current) begin
+        write_thread_enable(index, value);
+      end
+    end
+  endtask
+
+  // Six packets reach the partition back to back, alternating between
+  // cores 0 and 1, so the last packet of core 1 is expanded well after its
+  // dispatch notice. That thread first gets a notice at line 7, then one at
+  // offset 0, which lies outside its record and is ignored. The second
+  // notice waits behind a long edit of core 0, so the template lines meet
+  // slots that the notice holds. Lines 0 to 6 keep their bytes and must
+  // still be fetched.
+  localparam int FIRST_OFFSET = 250;
+
+  task automatic ignored_notice_round(input int part);
+    int last;
+    int blocker;
+    int cores [2];
+    int accepted [2];
+    int waited;
+    logic [7:0] missing;
+
+    dispatch_batch(KIND_IPV4_TCP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    last = -1;
+    blocker = -1;
+    for (int index = 0; index < 6; index++) begin
+      if (batch_core[index] == 6 * part + 1) begin
+        last = index;
+      end else if (blocker < 0) begin
+        blocker = index;
+      end
+    end
+    if (last < 0 || blocker < 0) begin
+      fail($sformatf("partition %0d packets did not reach both cores 0 and 1", part));
+      batch_ok = 1'b0;
+      return;
+    end
+    send_edit(batch_core[last], batch_thread[last], FIRST_OFFSET, 1);
+
+    // present both notices in one cycle
+    cores[0] = batch_core[last];
+    cores[1] = batch_core[blocker];
+    foreach (cores[index]) begin
+      accepted[index] = edits_accepted[cores[index]];
+    end
+    request_thread[cores[0]] = batch_thread[last];
+    request_offset[cores[0]] = 0;
+    request_delta[cores[0]] = 4;
+    edit_request[cores[0]] = 1'b1;
+    request_thread[cores[1]] = batch_thread[blocker];
+    request_offset[cores[1]] = 14;
+    request_delta[cores[1]] = -40;
+    edit_request[cores[1]] = 1'b1;
+    waited = 0;
+    while (waited < 400 && (edits_accepted[cores[0]] == accepted[0] || edits_accepted[cores[1]] == accepted[1])) begin
+      @(posedge clk);
+      waited++;
+    end
+
+    // check the unedited lines
+    missing = 8'hFF;
+    while (waited < 400 && missing != 0) begin
+      missing = thread_template[cores[0]][batch_thread[last]] & ~thread_fetched[cores[0]][batch_thread[last]]
+                & ~(8'hFF << (FIRST_OFFSET / 32));
+      @(posedge clk);
+      waited++;
+    end
+    if (missing != 0) begin
+      fail($sformatf("core %0d thread %0d: template slots %b not fetched after an ignored notice",
+                     cores[0], batch_thread[last], missing));
+    end
+    release_batch(6);
+    wait_cycles(20);
+  endtask
+
+  // Two queued writes of one word
+
+  localparam int STREAM_THREAD = 0;
+  localparam int REUSED_THREAD = 1;
+
+  bit streaming = 1'b0;
+
+  // Keep a hit of the stream thread presented on every core of partition 0
+  // in every cycle, so that the buffer memory has no free cycle for a
+  // queued write.
+  task automatic stream_hits();
+    while (streaming) begin
+      @(posedge clk);
+      for (int core = 0; core < 6; core++) begin
+        if (read_count[core] < 2) begin
+          push_read(core, 16 * STREAM_THREAD + random_below(WORDS));
+        end
+      end
+    end
+  endtask
+
+  // Under the stream, a packet's line 0 waits in the write queue. The
+  // thread is released and given a new packet, whose line 0 goes into the
+  // queue for the same word. A read of it in the cycles around its arrival
+  // finds both entries and must return the new bytes. The delay from the
+  // bank return to the read is swept, since the arrival is not visible,
+  // and each round leaves the queue head where it found it.
+  task automatic same_word_round(input int delay);
+    logic [5:0] pushed;
+    int waited;
+
+    dispatch_batch(KIND_IPV6_UDP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    for (int index = 0; index < 6; index++) begin
+      if (batch_thread[index] != REUSED_THREAD) begin
+        fail($sformatf("core %0d packet went to thread %0d, expected thread %0d", batch_core[index],
+                       batch_thread[index], REUSED_THREAD));
+        batch_ok = 1'b0;
+        return;
+      end
+    end
+    wait_cycles(30);
+    release_batch(6);
+
+    // give the thread a new packet and read around its line's arrival
+    dispatch_batch(KIND_IPV6_UDP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    pushed = 0;
+    waited = 0;
+    while (pushed != 6'h3F && waited < 200) begin
+      @(posedge clk);
+      waited++;
+      for (int core = 0; core < 6; core++) begin
+        if (!pushed[core] && line_cycle[core][REUSED_THREAD][0] >= 0
+            && cycle >= line_cycle[core][REUSED_THREAD][0] + delay) begin
+          push_read(core, 16 * REUSED_THREAD);
+          pushed[core] = 1'b1;
+        end
+      end
+    end
+    if (pushed != 6'h3F) begin
+      fail("line 0 of the reused threads not returned after 200 cycles");
+      batch_ok = 1'b0;
+    end
+    wait_cycles(20);
+    release_batch(6);
+  endtask
+
+  task automatic same_word_writes();
+    enable_partition_zero_threads(8'h03);
+    dispatch_batch(KIND_IPV4_TCP, 6);
+    if (!batch_ok) begin
+      return;
+    end
+    for (int index = 0; index < 6; index++) begin
+      queue_all_words(batch_core[index], batch_thread[index]);
+    end
+    for (int core = 0; core < 6; core++) begin
+      wait_reads(core);
+    end
+    streaming = 1'b1;
+    fork
+      stream_hits();
+    join_none
+    for (int pass = 0; pass < 2 && batch_ok; pass++) begin
+      for (int delay = 4; delay <= 8 && batch_ok; delay++) begin
+        same_word_round(delay);
+      end
+
+      // One more line per core flips the queue head for the second pass.
+      if (pass == 0) begin
+        dispatch_batch(KIND_IPV6_UDP, 6);
+        wait_cycles(30);
+        release_batch(6);
+      end
+    end
+    streaming = 1'b0;
+    for (int core = 0; core < 6; core++) begin
+      wait_reads(core);
+    end
+    for (int core = 0; core < 6; core++) begin
+      push_release(core, STREAM_THREAD);
+    end
+    wait_cycles(40);
+    progress("reads between two queued writes of one word checked");
+  endtask
+
   // misses
   task automatic test_misses();
     logic [255:0] words;
@@ -1344,6 +1582,16 @@
     progress("mixed traffic done");
 
     partition_zero_checks();
+
+    // ignored notices in every partition
+    set_core_mode(MODE_HOLD);
+    for (int part = 0; part < PARTS && batch_ok; part++) begin
+      enable_first_cores(part);
+      ignored_notice_round(part);
+    end
+    progress("template lines fetched behind ignored notices");
+
+    same_word_writes();
   endtask
 
   // registers
@@ -1558,6 +1806,12 @@
     logic [31:0] ahb_status;
 
     late_read_percent = 25;
+
+    // The start asked for during the first reset must run nothing, whatever
+    // state the synchronizers powered up in.
+    repeat (8) @(posedge tck);
+    read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
+    progress("TAP start during the first clk reset dropped");
 
     // IDCODE after reset, then each instruction
     u_tap.expect_idcode("after reset");
