@@ -53,7 +53,11 @@ def main():
     if unexpected:
         sys.exit(f"cells without layout that are not allowed so: {' '.join(unexpected)}")
 
-    layout.write(arguments["out"])
+    # Write no time stamps, so that a layout streamed again is the same
+    # file, which sign-off matches by its digest between the levels
+    save_options = db.SaveLayoutOptions()
+    save_options.gds2_write_timestamps = False
+    layout.write(arguments["out"], save_options)
     print(f"wrote {arguments['out']}: {layout.cells()} cells, top {design}")
 
 
