@@ -42,6 +42,10 @@ Each run that decided something has a short record beside it.
    * - ``r10_trial_repairs.rst``
      - A trial, on a branch, of the partition's open items and of a larger
        hold margin at the top
+   * - ``r11_top_signoff.rst``
+     - The top's sign-off in parts (its whole run needs well over eight
+       hours), its IR and DRC misses, the partitions' scan inputs held
+       in its functional comparison, and GDS without time stamps
    * - ``r12_slvt_hold_trial.rst``
      - Where the input port paths lose their cycle, and a trial, on a
        branch, of SLVT hold buffers

@@ -2,8 +2,8 @@ r12: a trial of SLVT hold buffers, and where the input port paths lose
 =======================================================================
 
 This trial is commit c2eda26 on the branch ``exp2``, on top of commit
-6406788. It is not on the main line, since no whole sign-off run could
-follow it in this session. The figures are the flow's own reports and the
+6406788. It is not on the main line, since no sign-off run has judged
+its layouts. The figures are the flow's own reports and the
 project's flat timing (func at SS and FF) in a build of the branch.
 
 Where the cycle goes
@@ -76,3 +76,38 @@ repairs at global route and in the ECO add more buffers of the smaller
 delay: the ``hdr_valid`` path now holds seven hold buffers and is 42 ps
 worse. The trial is kept for the partition's next layout and is not taken
 at the top as it stands.
+
+The partition's open items together
+------------------------------------
+
+Commit 3759964 on the branch ``exp3`` joins the trial of run r10 with the
+SLVT hold buffers for the partition alone (the top keeps RVT), holds each
+port's net along with its buffer, and holds both in the global route
+stage's repair as well, which run r10 had left out. The partition, from
+the flow's own reports in a build of the branch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Main line (run r09)
+     - ``exp3``
+   * - Setup WNS at SS / hold WNS at FF, final
+     - -2.3 / +8.8 ps
+     - +14.3 / +6.2 ps
+   * - Port buffers held in the ECO
+     -
+     - 4,002
+   * - Clock cells moved off strap-free row ends
+     -
+     - 21
+   * - Global route edges over the reserve / over all tracks
+     - 47 / 0
+     - 53 / 0
+   * - Router violations
+     - 0
+     - 0
+
+A sign-off run of its slack, electrical, power and IR checks was stopped
+to free memory for the top's IR run, so the branch's electrical and IR
+results are not known yet.

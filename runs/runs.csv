@@ -23,3 +23,4 @@ r10,121becb,pfe_cluster,final,3.5,,7.7,0,0,39594,61256,trial on a branch; the fl
 r10,121becb,pfe_top,final,-116.3,,0.5,0,0,,97901,trial on a branch; flat timing; 10 ps top hold margin; 988 edges over the reserve
 r12,c2eda26,pfe_cluster,final,9.9,,9.4,0,0,39594,61256,trial on a branch; the flow's own report; SLVT hold buffers
 r12,c2eda26,pfe_top,final,-128.7,-231.6,3.4,0,0,,97901,trial on a branch; flat timing func; SLVT hold buffers; 800 edges over the reserve; 48432 hold buffers
+r11,faca641,pfe_top,signoff,,,,,,,97901,sign-off layout checks on the layouts of r09: grid macros power lvs pass; IR 5.94% VDD 6.27% VSS without partition power; DRC 39 V4 spacing markers in 792 of 3960 windows; power 95.5 mW top alone

@@ -14,7 +14,7 @@ return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
 
 ![Routed top level](doc/images/pfe_top.png)
 
-The routed top (M5 to M7) that run r09 signs off, as `make route-top` draws
+The routed top (M5 to M7) that runs r09 and r11 judge, as `make route-top` draws
 it with `flow/picture.tcl`: six partitions in two rows of three around the
 spine, the dispatcher and control at the west end and the crossbars at the
 east end beside the bank pins.
@@ -32,10 +32,11 @@ east end beside the bank pins.
 | SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
 | Utilization | 62% in partitions | 61.7% routed, 58% placed | 69% of the spine rows | r09, r04 |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | Not yet read: the top's whole run r09 had not reached its ir check at this commit | r08 |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | 5.94% on VDD, 6.27% on VSS at the spine's ends, with the partitions counted at no power (sign-off): **missed**. Sum (1.30 + 6.27)% x 1.25 = 9.45%: **missed** | r08; r11, faca641 |
 | Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r09, e1dcaa4 |
 | Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
 | Router violations | 0 | 0 | 0 | r08, r09 |
+| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | LVS passed; DRC: 39 V4 spacing markers beside partition edges, in the 792 of 3,960 windows that the deck ran on: **missed** | r08; r11, faca641 |
 | Global route overflow | none | 47 edges over the 25% reserve, none over all tracks | 722 over the reserve, none over all tracks | r08, e49baac |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
@@ -46,15 +47,21 @@ east end beside the bank pins.
 
 Not signed off. Both levels are routed at full size with no router
 violation and have GDS. The partition has been through a whole sign-off
-run (run r08). The top's whole run (run r09, on the layouts that this
-commit builds) had passed lock, size, structure, design, bench, coverage,
-placement, gatesim and mutants, and failed equiv and rtl on the
-partitions' rewired scan inputs, when this commit was made. Its timing
-sessions run one at a time, about 20 minutes each, and the rest of the run
-waits for them: the first five missed setup by up to 97.7 ps at SS and
-hold by 2.5 ps at FF, on the input port paths that flat timing finds. `signoff/pending` lists what is open. CI took 48 minutes on
-a clean clone of commit 9902c0b, whose final DEFs equal, byte for byte,
-those that run r09 judges.
+run (run r08). The top's whole run needs well over eight hours on the
+build machine, since the sign-off command lets one step at a time work on
+the flat database, so its checks have run in parts on the layouts that
+this commit builds (runs r09 and r11). Passed: lock, size, structure,
+design, bench, coverage, gatesim, mutants, placement, crossings, grid,
+macros, power, LVS, and, with the partitions' scan inputs held in the
+functional comparison, equiv and rtl. Failed: four of the five timing
+sessions that have run (setup by up to 97.7 ps at SS in func and capture,
+hold by 2.5 ps at FF in capture and shift), IR (6.27% against 1.8%) and
+DRC (39 V4 spacing markers). Not run yet: the other seven timing sessions
+with the checks after them, and the
+router's rule check, whose first strip found 101 markers that have not
+been sorted from tile-edge ones. `signoff/pending` lists what is open. CI
+took 48 minutes on a clean clone of commit 9902c0b, whose final DEFs
+equal, byte for byte, those that runs r09 and r11 judge.
 
 Closed:
 
@@ -75,26 +82,34 @@ Open:
 
 - Flat timing of both levels: 6,052 endpoints miss setup at SS by up to
   87 ps, and 12 miss hold at FF by up to 4.4 ps, almost all on input port
-  paths. Each port budget counts from the register nearest the mean clock
-  arrival, about 530 ps into the trees, and the 5% derates on that
-  register's clock path and on the capturing register's cost about 100 ps
-  of the cycle at SS. Margins trade one corner against the other here
-  (run r10); a shorter tree would help (run r09).
-- The top's whole sign-off run: its timing, power, IR, DRC, LVS,
-  crossings and the checks that follow them, the top's IR drop and the
-  sum of both levels' drops. Its equivalence and RTL checks pass since
-  the configuration holds the partitions' scan inputs, which the scan
-  stitch rewires, at 0 with the scan enable (run r11).
-- Mutants: the top's check catches 27 of 30 and 17 of 20 with the bench of
-  commit 9902c0b (CI). Six survivors are left at the top, each with its
-  reason in run r09's record, and three in the partition from run r08.
+  paths. A register's early and late clock arrivals differ by about 18% of
+  its insertion at SS (the 5% derates and the Liberty's range of input
+  capacitance), and a port budget gets no reconvergence credit, so about
+  95 ps of the cycle is lost at SS, and the hold buffers that the same
+  spread asks for at FF take twice their delay at SS (run r12). A tree of
+  about 350 ps at SS would leave room; margins only trade one corner
+  against the other (runs r10, r12).
+- The top's IR drop: each net's M8 straps stand 100 um apart, so the
+  crossbars and the dispatcher at the spine's ends are fed along 40 to
+  50 um of M7 and M6 straps (run r11). The drop with the partitions' own
+  power has not been read yet.
+- The top's DRC (V4 spacing beside partition edges), the router's rule
+  check, and the timing sessions and checks that have not run (run r11).
+- The top's levels check: the partition's whole run read a GDS streamed
+  with a time stamp. GDS is now streamed without one, and the partition
+  needs a whole run on such a GDS.
+- Mutants: the top's check catches 27 of 30 and 19 of 20, and the
+  partition's 29 of 30 and 19 of 20, with the bench of commit faca641. The
+  survivors left are argued to be invisible at the ports in run r11's
+  record.
 - Partition: setup 3.9 ps short at SS on 23 core input paths, a static
   drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
   and one core input left without its port buffer by setup repair
-  (run r08). Its other 24 sign-off checks passed. Run r10 tried fixes for
-  all three on a branch. Its electrical check still found one port without
-  a buffer, since the ECO moved a load onto the port's net, and its drop
-  has not been read yet.
+  (run r08). Its other 24 sign-off checks passed. A branch (run r12) holds
+  port nets with their buffers through every repair, moves clock cells off
+  strap-free row ends and takes SLVT hold buffers; its flow reports +14.3
+  ps of setup at SS and +6.2 ps of hold at FF, and its sign-off checks have
+  not run yet.
 
 RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
 commit 213f09b (the request issue register); an assertion change made in
