@@ -60,8 +60,8 @@ DRC (39 V4 spacing markers). Not run yet: the other seven timing sessions
 with the checks after them, and the
 router's rule check, whose first strip found 101 markers that have not
 been sorted from tile-edge ones. `signoff/pending` lists what is open. CI
-took 48 minutes on a clean clone of commit 9902c0b, whose final DEFs
-equal, byte for byte, those that runs r09 and r11 judge.
+took 56 minutes on a clean clone of commit 6b83e2a, and built the final
+DEFs of both levels that runs r09 and r11 judge, byte for byte.
 
 Closed:
 
