@@ -64,9 +64,12 @@ set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
 set_input_delay {*}$clk_outside -max 300 $core_inputs
 # The core inputs run from the top's pins straight to these ports with no
-# cell between, and the top's clock reaches the east partitions up to
-# about 90 ps after the top's mean arrival. Their hold is repaired here,
-# with 60 ps in hand (run r06).
-set_input_delay {*}$clk_outside -min -60 $core_inputs
+# cell between. Their hold is repaired here with 50 ps in hand, for the
+# flat timing of both levels, where the clock path of the budget's
+# reference register and that of the capturing register differ over the
+# whole 530 ps of insertion: with 60 ps, flat timing left 16.9 ps of hold
+# slack at these inputs at FF, and the setup of 23 of them missed by up
+# to 3.9 ps at SS (runs r08, r09).
+set_input_delay {*}$clk_outside -min -50 $core_inputs
 set_output_delay {*}$clk_outside -max 300 $core_outputs
 set_output_delay {*}$clk_outside -min 0 $core_outputs

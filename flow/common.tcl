@@ -82,3 +82,41 @@ proc read_constraints {} {
   # M5 on which the tree is routed
   set_wire_rc -clock -layer $::clock_wire_layer
 }
+
+# Each port's own buffer, which sign-off asks of every port that switches,
+# and the port's net: repair holds both, since setup repair otherwise
+# merges a port buffer into the logic behind it (a partition input, run
+# r08) or moves a load onto the port's net (run r10)
+proc port_buffers {} {
+  set names {}
+  set net_names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lappend net_names [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend names [$inst getName]
+      }
+    }
+  }
+  return [concat [get_cells [lsort -unique $names]] [get_nets [lsort -unique $net_names]]]
+}
+
+# Hold buffers of the level's own threshold voltage. An RVT buffer that
+# repairs a hold miss at FF costs 1.9 times its delay at SS, an SLVT one
+# 1.6 (run r12).
+proc repair_hold {margin} {
+  set others {}
+  if {$::hold_buffer_vt eq "SL"} {
+    set others [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+    set_dont_use $others
+  }
+  repair_timing -hold -hold_margin $margin
+  if {[llength $others] > 0} {
+    unset_dont_use $others
+  }
+}

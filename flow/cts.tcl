@@ -86,6 +86,60 @@ foreach item $sram_pins {
     [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
 }
 
+# Keep the tree's buffers and clock gates off the ends of row pieces that
+# no M5 strap crosses. Such an end, beside a macro's halo, is fed along
+# the thin rails from the first strap, and two large clock buffers there
+# dropped 9 mV (run r08).
+set strap_x {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      if {[$wire getDY] > [$wire getDX]} {
+        lappend strap_x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      }
+    }
+  }
+}
+set strap_x [lsort -integer -unique $strap_x]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($strap_reach * $dbu)}]
+set pieces {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set inside [lmap x $strap_x {expr {$x >= [$box xMin] && $x <= [$box xMax] ? $x : [continue]}}]
+  if {[llength $inside] == 0} {
+    continue
+  }
+  lappend pieces [list [$box xMin] [$box yMin] [$box xMax] [lindex $inside 0] [lindex $inside end]]
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match clkbuf_* [$inst getName]] && ![string match ICG* [$master getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set width [$master getWidth]
+  foreach piece $pieces {
+    lassign $piece x_low y_row x_high first last
+    if {$y != $y_row || $x + $width <= $x_low || $x >= $x_high} {
+      continue
+    }
+    if {$first - $x_low > $reach && $x < $first} {
+      $inst setLocation $first $y
+      incr moved
+    } elseif {$x_high - $last > $reach && $x + $width > $last} {
+      $inst setLocation [expr {$last - $width}] $y
+      incr moved
+    }
+    break
+  }
+}
+puts "clock cells moved off strap-free row ends: $moved"
+
 # Read the constraints again, now that port budgets can count from the
 # mean arrival at the registers
 set ::clock_tree_built 1
@@ -98,9 +152,12 @@ estimate_parasitics -placement
 repair_design
 set scan_enable_nets [scan_enable_nets]
 set_dont_touch $scan_enable_nets
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
 repair_timing -setup -setup_margin $repair_setup_margin
 unset_dont_touch $scan_enable_nets
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
+unset_dont_touch $port_buffers
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -37,8 +37,13 @@ foreach command $timing_commands {
 # stays out of repair, as in the earlier stages.
 set scan_enable_nets [scan_enable_nets]
 set_dont_touch $scan_enable_nets
-repair_timing -hold -hold_margin $eco_hold_margin
+
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
+puts "eco: port buffers held: [llength $port_buffers]"
+repair_hold $eco_hold_margin
 repair_timing -setup -setup_margin $eco_setup_margin
+unset_dont_touch $port_buffers
 unset_dont_touch $scan_enable_nets
 detailed_placement
 check_placement

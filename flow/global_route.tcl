@@ -25,9 +25,12 @@ global_route -start_incremental
 repair_design
 set scan_enable_nets [scan_enable_nets]
 set_dont_touch $scan_enable_nets
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
 repair_timing -setup -setup_margin $repair_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 repair_timing -setup -setup_margin $repair_setup_margin
+unset_dont_touch $port_buffers
 unset_dont_touch $scan_enable_nets
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt

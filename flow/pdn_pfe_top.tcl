@@ -39,7 +39,26 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [list $cut_pitch_m8_m9 $cu
 define_pdn_grid -name partitions -macro -cells $partition -voltage_domains CORE
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch [list $cut_pitch_m6_m7 $cut_pitch_m6_m7]
 
+# Keep the top's M5 and M6 straps off the partitions. Their abstract
+# closes those layers except within 2 um of the edge, and straps laid into
+# the gaps there got via arrays that overlapped at one partition's edge,
+# which the router flagged as V6 cut spacing (run r09).
+set block [ord::get_db_block]
+set keep_out {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer_name {M5 M6} {
+    lappend keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer_name] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach obstruction $keep_out {
+  odb::dbObstruction_destroy $obstruction
+}
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -34,6 +34,10 @@ set signal_layers M2-M6
 set supply_pin_layer M6
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.30}
+# The tree's cells stay within this far (um) of an M5 strap at a row end
+set strap_reach 2.0
+# Threshold voltage of the hold buffers
+set hold_buffer_vt SL
 set strap_m6 {0.288 0.096 5.4 0.513}
 
 # Taps

@@ -36,6 +36,10 @@ set signal_layers M2-M7
 set supply_pin_layer M9
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.30}
+# The tree's cells stay within this far (um) of an M5 strap at a row end
+set strap_reach 2.0
+# Threshold voltage of the hold buffers
+set hold_buffer_vt R
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.544 10.8 3.0}
 set bump_pitch 50.0
@@ -105,8 +109,10 @@ set trunk_spacing 70.0
 set trunk_inset 3.0
 set hold_margin 5
 
-# Timing ECO on the routed top
-set eco_hold_margin 5
+# Timing ECO on the routed top. Hold is repaired with 10 ps in hand:
+# flat timing of both levels read the bank inputs 4.4 ps short at FF
+# after a repair with 5 ps (run r09).
+set eco_hold_margin 10
 set eco_setup_margin 0.0
 
 # Routing

@@ -27,7 +27,11 @@ repair_design
 # rebuild it many times over.
 set tree_nets [scan_enable_nets]
 set_dont_touch $tree_nets
+set port_buffers [port_buffers]
+set_dont_touch $port_buffers
+puts "port buffers held: [llength $port_buffers]"
 repair_timing -setup -setup_margin $repair_setup_margin
+unset_dont_touch $port_buffers
 unset_dont_touch $tree_nets
 
 # Report the scan enable tree
