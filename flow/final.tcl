@@ -4,25 +4,18 @@ source [file dirname [info script]]/common.tcl
 load_stage 12_eco
 set block [ord::get_db_block]
 
-# Fill every gap in the rows and tie the fillers to the supplies.
-# At the top, decoupling cells of each threshold voltage go first, widest
-# first, and single fillers take what is left. The spine's rows are about
-# four fifths empty, and single fillers alone made 3.7 million instances,
-# over two thirds of the final database (run r11). A decap cell's M1
-# shapes are safe after routing here: both levels route from M2 up, and
-# M1 carries only the landing of each via on a cell's own pin. The
-# partition keeps single fillers until its layout is next redone, since
-# its abstract and its sign-off run were made with them.
-set decap_fill_levels {pfe_top}
-if {$level in $decap_fill_levels} {
-  set decap_cells {}
-  foreach size {10 6 4 2 1} {
-    foreach vt {R L SL} {
-      lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
-    }
+# Fill every gap in the rows, decap cells of each threshold voltage first,
+# widest first, and single fillers in what is left. Single fillers alone
+# made 3.7 million of the top's instances and two thirds of its database
+# (run r11). M1 carries no signal wire at either level, only via landings
+# on cell pins, so the decaps' M1 shapes meet no routing.
+set decap_cells {}
+foreach size {10 6 4 2 1} {
+  foreach vt {R L SL} {
+    lappend decap_cells DECAPx${size}_ASAP7_75t_$vt
   }
-  set fill_cells [concat $decap_cells $fill_cells]
 }
+set fill_cells [concat $decap_cells $fill_cells]
 filler_placement $fill_cells
 global_connect
 check_placement
