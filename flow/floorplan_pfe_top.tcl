@@ -62,6 +62,19 @@ foreach item $partitions {
   $inst setPlacementStatus FIRM
 }
 
+# Keep the top's M4 to M5 vias off the partitions. The partitions' own
+# vias on their pins, which the abstract leaves out, stand 24 nm inside
+# the edge, and top vias dropped onto the same pins broke the V4 cut
+# spacing at 39 places (run r11). The top reaches each M5 pin on M5.
+set cut_keep_out 0.1
+set margin [expr {round($cut_keep_out * [[ord::get_db_block] getDbUnitsPerMicron])}]
+foreach item $partitions {
+  set box [[lindex $item 1] getBBox]
+  odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer V4] \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # Remove the rows from the channels, which stay plain, and keep a strip
 # free along the spine edges
 lassign $macro_halo halo_x halo_y
