@@ -36,17 +36,28 @@ if {![info exists ::pfe_views]} {
 set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the registers. With
+# one corner loaded, as in sign-off, each delay is offset by that mean.
+# Sessions of several corners take the register nearest the mean as the
+# reference instead, whose own clock path then takes the early and late
+# derates with no common part to credit, about 95 ps at SS (run r12).
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
+proc port_reference {clock} {
+  if {[llength [sta::scenes]] > 1} {
+    return [list [at_mean_arrival $clock] 0.0]
+  }
+  return [list [list -clock $clock] [mean_clock_arrival $clock]]
+}
+lassign [port_reference clk] clk_outside clk_mean
 
 # Spine ports
 set spine_ports {rst_n test_mode scan_* dsp_* req_* ret_* rel_* cfg_* bist_*}
 set spine_inputs [get_ports -filter "direction == input" $spine_ports]
 set spine_outputs [get_ports -filter "direction == output" $spine_ports]
-set_input_delay {*}$clk_outside -max 400 $spine_inputs
-set_input_delay {*}$clk_outside -min 0 $spine_inputs
-set_output_delay {*}$clk_outside -max 400 $spine_outputs
-set_output_delay {*}$clk_outside -min 0 $spine_outputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + 400}] $spine_inputs
+set_input_delay {*}$clk_outside -min $clk_mean $spine_inputs
+set_output_delay {*}$clk_outside -max [expr {400 - $clk_mean}] $spine_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $spine_outputs
 
 # Repair times the test inputs at the functional period. Give scan_en and
 # test_mode no outside delay there, so that it builds their trees and mends
@@ -56,13 +67,13 @@ set_output_delay {*}$clk_outside -min 0 $spine_outputs
 # sign-off (run r04).
 if {$::pfe_mode eq "flow"} {
     set test_inputs [get_ports {scan_en test_mode}]
-    set_input_delay {*}$clk_outside -max 0 $test_inputs
+    set_input_delay {*}$clk_outside -max $clk_mean $test_inputs
 }
 
 # Core ports
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
-set_input_delay {*}$clk_outside -max 300 $core_inputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + 300}] $core_inputs
 # The core inputs run from the top's pins straight to these ports with no
 # cell between. Their hold is repaired here with 50 ps in hand, for the
 # flat timing of both levels, where the clock path of the budget's
@@ -70,6 +81,6 @@ set_input_delay {*}$clk_outside -max 300 $core_inputs
 # whole 530 ps of insertion: with 60 ps, flat timing left 16.9 ps of hold
 # slack at these inputs at FF, and the setup of 23 of them missed by up
 # to 3.9 ps at SS (runs r08, r09).
-set_input_delay {*}$clk_outside -min -50 $core_inputs
-set_output_delay {*}$clk_outside -max 300 $core_outputs
-set_output_delay {*}$clk_outside -min 0 $core_outputs
+set_input_delay {*}$clk_outside -min [expr {$clk_mean - 50}] $core_inputs
+set_output_delay {*}$clk_outside -max [expr {300 - $clk_mean}] $core_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $core_outputs

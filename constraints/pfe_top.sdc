@@ -47,58 +47,68 @@ if {[dict exists $mode_pins $::pfe_mode]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Port budgets count from the mean clock arrival at the registers
+# Port budgets count from the mean clock arrival at the registers. With
+# one corner loaded, as in sign-off, each delay is offset by that mean.
+# Sessions of several corners take the register nearest the mean as the
+# reference instead, whose own clock path then takes the early and late
+# derates with no common part to credit, about 95 ps at SS (run r12).
 source /opt/signoff/sdc.tcl
-set clk_outside [at_mean_arrival clk]
-set hclk_outside [at_mean_arrival hclk]
-set tck_outside [at_mean_arrival tck]
+proc port_reference {clock} {
+  if {[llength [sta::scenes]] > 1} {
+    return [list [at_mean_arrival $clock] 0.0]
+  }
+  return [list [list -clock $clock] [mean_clock_arrival $clock]]
+}
+lassign [port_reference clk] clk_outside clk_mean
+lassign [port_reference hclk] hclk_outside hclk_mean
+lassign [port_reference tck] tck_outside tck_mean
 
 # Header input
 set header_inputs [get_ports -filter "direction == input" hdr_*]
 set header_outputs [get_ports -filter "direction == output" hdr_*]
-set_input_delay {*}$clk_outside -max 235 $header_inputs
-set_input_delay {*}$clk_outside -min 0 $header_inputs
-set_output_delay {*}$clk_outside -max 235 $header_outputs
-set_output_delay {*}$clk_outside -min 0 $header_outputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + 235}] $header_inputs
+set_input_delay {*}$clk_outside -min $clk_mean $header_inputs
+set_output_delay {*}$clk_outside -max [expr {235 - $clk_mean}] $header_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $header_outputs
 
 # Core ports
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
-set_input_delay {*}$clk_outside -max 300 $core_inputs
-set_input_delay {*}$clk_outside -min 0 $core_inputs
-set_output_delay {*}$clk_outside -max 300 $core_outputs
-set_output_delay {*}$clk_outside -min 0 $core_outputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + 300}] $core_inputs
+set_input_delay {*}$clk_outside -min $clk_mean $core_inputs
+set_output_delay {*}$clk_outside -max [expr {300 - $clk_mean}] $core_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $core_outputs
 
 # Bank ports
 set bank_inputs [get_ports -filter "direction == input" bank_*]
 set bank_outputs [get_ports -filter "direction == output" bank_*]
-set_input_delay {*}$clk_outside -max 365 $bank_inputs
-set_input_delay {*}$clk_outside -min 0 $bank_inputs
-set_output_delay {*}$clk_outside -max 365 $bank_outputs
-set_output_delay {*}$clk_outside -min 0 $bank_outputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + 365}] $bank_inputs
+set_input_delay {*}$clk_outside -min $clk_mean $bank_inputs
+set_output_delay {*}$clk_outside -max [expr {365 - $clk_mean}] $bank_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $bank_outputs
 
 # AHB-Lite slave
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay {*}$hclk_outside -max 800 $ahb_inputs
-set_input_delay {*}$hclk_outside -min 0 $ahb_inputs
+set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + 800}] $ahb_inputs
+set_input_delay {*}$hclk_outside -min $hclk_mean $ahb_inputs
 
 # hresetn is released on an hclk edge by the fabric, so it is timed as a bus input
-set_input_delay {*}$hclk_outside -max 800 [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min 0 [get_ports hresetn]
-set_output_delay {*}$hclk_outside -max 800 $ahb_outputs
-set_output_delay {*}$hclk_outside -min 0 $ahb_outputs
+set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + 800}] [get_ports hresetn]
+set_input_delay {*}$hclk_outside -min $hclk_mean [get_ports hresetn]
+set_output_delay {*}$hclk_outside -max [expr {800 - $hclk_mean}] $ahb_outputs
+set_output_delay {*}$hclk_outside -min [expr {-$hclk_mean}] $ahb_outputs
 
 # TAP
 set tap_inputs [get_ports -filter "direction == input" tap_*]
-set_input_delay {*}$tck_outside -max 10000 $tap_inputs
-set_input_delay {*}$tck_outside -min 0 $tap_inputs
+set_input_delay {*}$tck_outside -max [expr {$tck_mean + 10000}] $tap_inputs
+set_input_delay {*}$tck_outside -min $tck_mean $tap_inputs
 
 # tap_tdo is launched on the falling edge of tck, so its budget counts
 # against that edge. Against the rising edge the 10 ns outside would leave
 # no time inside the block.
-set_output_delay {*}$tck_outside -clock_fall -max 10000 [get_ports tap_tdo]
-set_output_delay {*}$tck_outside -clock_fall -min 0 [get_ports tap_tdo]
+set_output_delay {*}$tck_outside -clock_fall -max [expr {10000 - $tck_mean}] [get_ports tap_tdo]
+set_output_delay {*}$tck_outside -clock_fall -min [expr {-$tck_mean}] [get_ports tap_tdo]
 
 # Scan pins. They carry data only in shift. The other modes hold them to
 # the same share of the cycle, half, so that the chains stay timed there.
@@ -116,22 +126,22 @@ for {set chain 0} {$chain < 27} {incr chain} {
     lappend scan_inputs [get_ports "scan_in\[$chain\]"]
 }
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
-set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max $scan_budget $scan_outputs
+set_input_delay {*}$clk_outside -max [expr {$clk_mean + $scan_budget}] $scan_inputs
+set_input_delay {*}$clk_outside -min $clk_mean $scan_inputs
+set_output_delay {*}$clk_outside -max [expr {$scan_budget - $clk_mean}] $scan_outputs
 
 # scan_in[27] against hclk
-set_input_delay {*}$hclk_outside -max $scan_budget $hclk_scan_input
-set_input_delay {*}$hclk_outside -min 0 $hclk_scan_input
+set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + $scan_budget}] $hclk_scan_input
+set_input_delay {*}$hclk_outside -min $hclk_mean $hclk_scan_input
 
 # Repair times scan_en at the functional period. Give it no outside delay
 # there, so that repair builds its tree and mends the shift hold paths
 # without chasing a budget that only shift has to meet. The scan inputs
 # keep theirs, which the functional modes hold them to.
 if {$::pfe_mode eq "flow"} {
-    set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]
+    set_input_delay {*}$clk_outside -max $clk_mean [get_ports scan_en]
 }
-set_output_delay {*}$clk_outside -min 0 $scan_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $scan_outputs
 
 # Reset pins assert asynchronously and are released through a synchronizer,
 # so each is bounded by its domain's period and has no hold check
