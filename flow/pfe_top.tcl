@@ -31,8 +31,10 @@ set pin_spacing_tracks 1
 set strap_clearance 0.2
 set signal_layers M2-M7
 
-# Power grid. M8 and M9 carry the bump mesh, with straps of each supply
-# twice the bump pitch apart, under the bumps of that supply.
+# Power grid. M8 and M9 form a dense mesh under the bumps, VDD and VSS
+# straps alternating, so that every 16 um bump pad lands on straps of its
+# own supply. With a strap of each supply every 100 um the top read a
+# static drop of 6% without the partitions' current (run r11).
 set supply_pin_layer M9
 set rail_pitch 0.54
 set strap_m5 {0.12 0.072 5.4 0.30}
@@ -42,8 +44,8 @@ set strap_reach 2.0
 set hold_buffer_vt R
 set strap_m6 {0.288 0.096 5.4 0.513}
 set strap_m7 {0.544 0.544 10.8 3.0}
-set bump_pitch 50.0
-set mesh_width 1.6
+set mesh_m8 {2.0 6.0}
+set mesh_m9 {2.0 10.0}
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 

@@ -41,7 +41,7 @@ ci-layout:
 # mode and corner; the whole sign-off runs stay outside CI.
 ci-route:
 	$(MAKE) route-cluster route-top
-	$(MAKE) route-check
+	$(MAKE) route-check bump-sources-check
 	$(MAKE) flat-timing
 	$(MAKE) equiv-final-cluster equiv-final-top
 

@@ -277,3 +277,17 @@ test-route-check:
 	else echo "route check case: passed, the check refused 7 violations"; fi
 	python3 scripts/route_check.py --level case --layout tests/cases/route_check/dirty \
 	  --pending tests/cases/route_check/pending_listed
+
+# Bump feed points of the top's IR check, written from the routed top into
+# the sign-off configuration, and a check that the committed points still
+# lie on the routed straps
+BUMP_SOURCES := signoff/pfe_top.bumps.toml
+.PHONY: bump-sources bump-sources-check
+bump-sources: $(LAYOUT_TOP_FINAL)/pfe_top.def
+	python3 scripts/bump_sources.py --def $< --out $(BUMP_SOURCES)
+
+bump-sources-check: $(LAYOUT_TOP_FINAL)/pfe_top.def
+	python3 scripts/bump_sources.py --def $< --out $(BUILD)/pfe_top/bumps.toml
+	@if cmp -s $(BUMP_SOURCES) $(BUILD)/pfe_top/bumps.toml; then \
+	  echo "bump sources: $(BUMP_SOURCES) matches the routed top"; \
+	else echo "bump sources: FAIL, $(BUMP_SOURCES) differs from the routed top's straps (make bump-sources)"; exit 1; fi

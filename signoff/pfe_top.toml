@@ -1,5 +1,6 @@
 # Bingley-PFE top (pfe_top)
-include = "signoff/pfe_top.limits.toml"
+# The bump feed points are written from the routed top by make bump-sources
+include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.bumps.toml"]
 design = "designs/pfe_top.json"
 
 # The top is read flat with its six partitions, about 680,000 instances:
