@@ -811,7 +811,11 @@ Slot protocol model
 ``formal/slot_protocol.m`` models one thread and the messages between its
 slots and packet memory: dispatch with a template, template fetch, demand
 miss, live and stale return, edit notice with and without a shift, aligner
-fetch, return and write, release and release report. Memory returns every
+fetch, return and write, release and release report. A slot fetch is granted
+with the slot's generation and reaches the tracker one step later, where it is
+taken, or superseded if an edit or a release took the slot meanwhile. A slot
+has one grant at a time, which stands for the candidate checks and the
+request arbiter's mask of the last two grants. Memory returns every
 request once, in any order and after any delay. The line data is reduced to
 the packet and the edit version that the line was fetched under. A message
 that its receiver does not expect in its current state is an error.
@@ -823,8 +827,10 @@ that its receiver does not expect in its current state is an error.
      - Check
    * - Ownership
      - A slot has a live request in flight exactly while it is in flight, and
-       an old one exactly while stale is set. No tag is sent twice. An aligner
-       line is in flight only for a reserved or discarded entry.
+       an old one exactly while stale is set, so a slot that is not stale has
+       no old line out. No tag is sent twice. A free thread has no slot line
+       in flight. An aligner line is in flight only for a reserved or
+       discarded entry.
    * - Data
      - A valid slot holds the current packet's line under the current
        mapping. Staged lines belong to the edit in progress.
@@ -881,8 +887,8 @@ Results
      - Result
    * - Slot protocol
      - 1 thread, 2 slots, 4 staging entries, 3 packets, 2 edits each
-     - 123,228
-     - 2 s
+     - 353,146
+     - 21 s (2 threads)
      - No error
    * - Tracker pipeline
      - 4 lines, 3 miss entries, ``MISS_BOUND`` 9
@@ -901,7 +907,8 @@ Results
      - No error
 
 The two larger runs were made once by hand with the sizes changed and are
-not part of ``make model``, which must stay under five minutes.
+not part of ``make model``, which must stay under five minutes. The larger
+slot protocol run predates the grant step and the second request entry.
 
 .. list-table:: Rejected rules
    :header-rows: 1

@@ -20,6 +20,7 @@ type
   packet_t: 0..PACKETS-1;
   count_t: 0..PACKETS;
   version_t: 0..EDITS;
+  ticket_t: scalarset(2);
 
   slot_state_t: enum { EMPTY, IN_FLIGHT, REBUILD, VALID };
   entry_state_t: enum { FREE, RESERVED, PRESENT, DISCARD };
@@ -52,6 +53,15 @@ type
     line: line_t;
   end;
 
+  -- A slot fetch is granted with the slot's generation in its tag, and the
+  -- tracker sees it a cycle later, when it is taken or superseded
+  fetch_t: record
+    valid: boolean;
+    issued: boolean;
+    gen: gen_t;
+    line: line_t;
+  end;
+
 var
   busy: boolean;
   released: boolean;
@@ -69,7 +79,7 @@ var
   align_written: array [slot_t] of boolean;
   entry: array [entry_t] of entry_rec_t;
 
-  slot_request: array [slot_t] of array [gen_t] of request_t;
+  slot_request: array [slot_t] of array [ticket_t] of fetch_t;
   align_request: array [entry_t] of request_t;
 
 -- Map aligner sources
@@ -103,9 +113,36 @@ begin
   return true;
 end;
 
+function grant_waiting(w: slot_t): boolean;
+begin
+  return exists t: ticket_t do
+    slot_request[w][t].valid & !slot_request[w][t].issued
+  end;
+end;
+
+function tag_out(w: slot_t; g: gen_t): boolean;
+begin
+  return exists t: ticket_t do
+    slot_request[w][t].valid & slot_request[w][t].issued & slot_request[w][t].gen = g
+  end;
+end;
+
+function old_line(w: slot_t; t: ticket_t): boolean;
+begin
+  return slot_request[w][t].valid & slot_request[w][t].issued
+         & !(slot_request[w][t].gen = slot[w].gen & slot[w].state = IN_FLIGHT);
+end;
+
 function slot_outstanding(w: slot_t): boolean;
 begin
-  return slot[w].state = IN_FLIGHT | slot[w].stale;
+  return slot[w].state = IN_FLIGHT | slot[w].stale | grant_waiting(w);
+end;
+
+-- A slot has one grant at a time, since the candidate checks and the
+-- request arbiter drop a fetch of a slot granted in the last two cycles.
+function fetch_allowed(w: slot_t): boolean;
+begin
+  return busy & !released & slot[w].state = EMPTY & !slot[w].stale & !grant_waiting(w);
 end;
 
 function aligner_holds(): boolean;
@@ -134,14 +171,16 @@ begin
   end;
 end;
 
-procedure send_slot_fetch(w: slot_t);
+procedure grant_slot_fetch(w: slot_t; t: ticket_t);
 begin
-  assert !slot_request[w][slot[w].gen].valid
-    "slot fetch sent with a tag already in flight";
-  slot_request[w][slot[w].gen].valid := true;
-  slot_request[w][slot[w].gen].line.packet := packet;
-  slot_request[w][slot[w].gen].line.version := slot[w].expected;
-  slot[w].state := IN_FLIGHT;
+  assert !exists u: ticket_t do
+    slot_request[w][u].valid & slot_request[w][u].gen = slot[w].gen
+  end "slot fetch sent with a tag already in flight";
+  slot_request[w][t].valid := true;
+  slot_request[w][t].issued := false;
+  slot_request[w][t].gen := slot[w].gen;
+  slot_request[w][t].line.packet := packet;
+  slot_request[w][t].line.version := slot[w].expected;
   slot[w].template := false;
 end;
 
@@ -180,9 +219,11 @@ begin
     slot[w].template := false;
     slot[w].read := false;
     undefine slot[w].read_version;
-    for g: gen_t do
-      slot_request[w][g].valid := false;
-      undefine slot_request[w][g].line;
+    for t: ticket_t do
+      slot_request[w][t].valid := false;
+      slot_request[w][t].issued := false;
+      undefine slot_request[w][t].gen;
+      undefine slot_request[w][t].line;
     end;
   end;
   align_active := false;
@@ -221,14 +262,44 @@ end;
 
 -- Fetch for the template or a demand miss
 
-ruleset w: slot_t do
+ruleset w: slot_t; t: ticket_t do
   rule "template fetch"
-    busy & !released & slot[w].template & slot[w].state = EMPTY & !slot[w].stale
+    fetch_allowed(w) & slot[w].template & !slot_request[w][t].valid
   ==>
   begin
-    send_slot_fetch(w);
+    grant_slot_fetch(w, t);
   end;
 
+  rule "demand miss"
+    fetch_allowed(w) & slot[w].read & !slot_request[w][t].valid
+  ==>
+  begin
+    grant_slot_fetch(w, t);
+  end;
+end;
+
+-- Issue a granted fetch into the tracker
+-- A slot that an edit or a release took since the grant supersedes the
+-- fetch, which flips the generation so that its line is dropped.
+
+ruleset w: slot_t; t: ticket_t do
+  rule "slot issue"
+    slot_request[w][t].valid & !slot_request[w][t].issued
+  ==>
+  begin
+    slot_request[w][t].issued := true;
+    if busy & !released & slot[w].state = EMPTY then
+      slot[w].state := IN_FLIGHT;
+    else
+      slot[w].gen := 1 - slot[w].gen;
+      slot[w].stale := true;
+    end;
+  end;
+end;
+
+-- Read a slot
+
+ruleset w: slot_t do
   rule "core read"
     busy & !released & !slot[w].read
   ==>
@@ -241,26 +312,24 @@ ruleset w: slot_t do
       slot[w].read_version := slot[w].expected;
     end;
   end;
-
-  rule "demand miss"
-    busy & !released & slot[w].read & slot[w].state = EMPTY & !slot[w].stale
-  ==>
-  begin
-    send_slot_fetch(w);
-  end;
 end;
 
 -- Return a slot fetch
 
-ruleset w: slot_t; g: gen_t do
+ruleset w: slot_t; t: ticket_t do
   rule "slot return"
-    slot_request[w][g].valid
+    slot_request[w][t].valid & slot_request[w][t].issued
   ==>
-  var line: line_t;
+  var
+    line: line_t;
+    g: gen_t;
   begin
-    line := slot_request[w][g].line;
-    slot_request[w][g].valid := false;
-    undefine slot_request[w][g].line;
+    line := slot_request[w][t].line;
+    g := slot_request[w][t].gen;
+    slot_request[w][t].valid := false;
+    slot_request[w][t].issued := false;
+    undefine slot_request[w][t].gen;
+    undefine slot_request[w][t].line;
     if g = slot[w].gen then
       assert slot[w].state = IN_FLIGHT
         "line accepted by a slot with no live request";
@@ -432,10 +501,23 @@ end;
 
 -- Check ownership
 
+invariant "a slot that is not stale has no old line in flight"
+  forall w: slot_t do
+    forall t: ticket_t do
+      old_line(w, t) -> slot[w].stale
+    end
+  end;
+
+invariant "a free thread has no slot line in flight"
+  !busy ->
+    forall w: slot_t do
+      forall t: ticket_t do !slot_request[w][t].valid end
+    end;
+
 invariant "one live request per slot, only while in flight"
   forall w: slot_t do
-    slot_request[w][slot[w].gen].valid = (slot[w].state = IN_FLIGHT)
-    & slot_request[w][1 - slot[w].gen].valid = slot[w].stale
+    tag_out(w, slot[w].gen) = (slot[w].state = IN_FLIGHT)
+    & tag_out(w, 1 - slot[w].gen) = slot[w].stale
   end;
 
 invariant "fetch waits while a stale line is out"

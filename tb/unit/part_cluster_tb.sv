@@ -335,6 +335,134 @@ module part_cluster_tb;
     end
   end
 
+  // Follow every slot line from its request to its consumption. A slot has
+  // at most one line out, an old line is out only while the slot is stale,
+  // and a release is reported only once no line of the thread is out.
+  localparam int SLOTS_TB = 1 << SLOT_W;
+
+  logic [NCORE-1:0][THREAD_SPACE_TB-1:0][SLOTS_TB-1:0][1:0] tracker_state;
+  logic [NCORE-1:0][THREAD_SPACE_TB-1:0][SLOTS_TB-1:0]      tracker_gen;
+  logic [NCORE-1:0][THREAD_SPACE_TB-1:0][SLOTS_TB-1:0]      tracker_stale;
+  logic [NCORE-1:0][THREAD_SPACE_TB-1:0][SLOTS_TB-1:0]      tracker_active;
+
+  assign tracker_state = {dut.g_core[5].u_bank.state, dut.g_core[4].u_bank.state,
+                          dut.g_core[3].u_bank.state, dut.g_core[2].u_bank.state,
+                          dut.g_core[1].u_bank.state, dut.g_core[0].u_bank.state};
+  assign tracker_gen = {dut.g_core[5].u_bank.gen, dut.g_core[4].u_bank.gen,
+                        dut.g_core[3].u_bank.gen, dut.g_core[2].u_bank.gen,
+                        dut.g_core[1].u_bank.gen, dut.g_core[0].u_bank.gen};
+  assign tracker_stale = {dut.g_core[5].u_bank.stale, dut.g_core[4].u_bank.stale,
+                          dut.g_core[3].u_bank.stale, dut.g_core[2].u_bank.stale,
+                          dut.g_core[1].u_bank.stale, dut.g_core[0].u_bank.stale};
+  assign tracker_active = {dut.g_core[5].u_bank.active_slots, dut.g_core[4].u_bank.active_slots,
+                           dut.g_core[3].u_bank.active_slots, dut.g_core[2].u_bank.active_slots,
+                           dut.g_core[1].u_bank.active_slots, dut.g_core[0].u_bank.active_slots};
+
+  // Keep up to two lines per slot, so that a second one is reported and
+  // followed. A line is checked from the cycle after it leaves, when the
+  // tracker has taken or superseded its fetch.
+  int slot_lines [NCORE][THREADS][SLOTS_TB];
+  bit line_gen [NCORE][THREADS][SLOTS_TB][2];
+  int slot_requests = 0;
+  int superseded = 0;
+  int dropped = 0;
+  int most_lines = 0;
+
+  initial begin
+    foreach (slot_lines[core, thread, slot]) begin
+      slot_lines[core][thread][slot] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !dut.reset_n) begin
+      foreach (slot_lines[core, thread, slot]) begin
+        slot_lines[core][thread][slot] = 0;
+      end
+    end else begin
+      // Check the lines out against the slot flags
+      for (int core = 0; core < NCORE; core++) begin
+        for (int thread = 0; thread < THREADS; thread++) begin
+          for (int slot = 0; slot < SLOTS_TB; slot++) begin
+            if (dut.issue_valid[core] && dut.issue_thread[core][thread] && dut.issue_slot[core][slot]
+                && (tracker_state[core][thread][slot] != 2'd0 || !tracker_active[core][thread][slot])) begin
+              superseded++;
+            end
+            for (int index = 0; index < slot_lines[core][thread][slot]; index++) begin
+              bit live;
+              live = line_gen[core][thread][slot][index] == tracker_gen[core][thread][slot]
+                     && tracker_state[core][thread][slot] == 2'd1;
+              if (!live && !tracker_stale[core][thread][slot]) begin
+                fail($sformatf("core %0d thread %0d slot %0d: old line of generation %0d out, stale clear",
+                               core, thread, slot, line_gen[core][thread][slot][index]));
+              end
+            end
+          end
+        end
+      end
+
+      // Remove the line consumed in this cycle
+      if (dut.consume && !dut.head_align && !dut.head_core_unknown) begin
+        int core;
+        int thread;
+        int slot;
+        int found;
+        core = int'(dut.head_core);
+        thread = int'(dut.head_thread);
+        slot = int'(dut.head_slot);
+        found = -1;
+        for (int index = 0; index < slot_lines[core][thread][slot]; index++) begin
+          if (found < 0 && line_gen[core][thread][slot][index] == dut.head_tag[0]) begin
+            found = index;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("core %0d thread %0d slot %0d: line consumed that was not out", core, thread, slot));
+        end else begin
+          if (found == 0 && slot_lines[core][thread][slot] == 2) begin
+            line_gen[core][thread][slot][0] = line_gen[core][thread][slot][1];
+          end
+          slot_lines[core][thread][slot]--;
+          dropped += int'(!dut.return_live[core]);
+        end
+      end
+
+      // Add the slot line leaving at the pins
+      if (req_valid && !req_tag[TAG_KIND]) begin
+        int core;
+        int thread;
+        int slot;
+        core = int'(req_tag[TAG_CORE_LSB +: CORE_W]);
+        thread = int'(req_tag[TAG_THREAD_LSB +: THREAD_W]);
+        slot = int'(req_tag[TAG_INDEX_LSB +: SLOT_W]);
+        slot_requests++;
+        if (slot_lines[core][thread][slot] != 0) begin
+          fail($sformatf("core %0d thread %0d slot %0d: second line of the slot out", core, thread, slot));
+        end
+        if (slot_lines[core][thread][slot] < 2) begin
+          line_gen[core][thread][slot][slot_lines[core][thread][slot]] = req_tag[0];
+          slot_lines[core][thread][slot]++;
+        end
+        most_lines = slot_lines[core][thread][slot] > most_lines ? slot_lines[core][thread][slot] : most_lines;
+      end
+
+      // Check a release report against the lines out
+      if (rel_valid) begin
+        for (int slot = 0; slot < SLOTS_TB; slot++) begin
+          if (slot_lines[rel_core][rel_thread][slot] != 0) begin
+            fail($sformatf("core %0d thread %0d: release reported with a line of slot %0d out",
+                           rel_core, rel_thread, slot));
+          end
+        end
+      end
+    end
+  end
+
+  final begin
+    $display("slot lines: %0d requests, %0d fetches superseded, %0d lines dropped, at most %0d out per slot",
+             slot_requests, superseded, dropped, most_lines);
+  end
+
   // Access the template memory
   task automatic cfg_access(input bit write, input int class_index, input int word, input logic [31:0] data,
                             output logic [31:0] rdata);
