@@ -10,7 +10,7 @@ pfe_cluster,bench_first_header_after_rise,19
 pfe_cluster,bench_hit_latency_max,5
 pfe_cluster,bench_hits,1
 pfe_cluster,bench_hits_past_planned_load,5
-pfe_cluster,bench_outputs_during_reset,79
+pfe_cluster,bench_outputs_during_reset,36
 pfe_cluster,bench_parse_vectors,200
 pfe_cluster,bench_read_latency_max,69
 pfe_cluster,bench_read_ready_after_reset,24
@@ -21,17 +21,17 @@ pfe_cluster,bench_return_to_data_min,11
 pfe_cluster,bench_steady_end_ns,2613.7
 pfe_cluster,bench_steady_start_ns,1281.7
 pfe_cluster,bench_template_lines_per_header,4
-pfe_cluster,bench_transfers_dropped_in_reset,208
+pfe_cluster,bench_transfers_dropped_in_reset,216
 pfe_cluster,bench_write_cut_by_reset_done,1
-pfe_cluster,cell_area_um2,13442.6
+pfe_cluster,cell_area_um2,13389.8
 pfe_cluster,core_area_um2,39594.1
 pfe_cluster,die_area_um2,39594.1
 pfe_cluster,excepted_endpoints,0
 pfe_cluster,exceptions,2
-pfe_cluster,hold_slack_ns,0.00842
+pfe_cluster,hold_slack_ns,0.010176
 pfe_cluster,period_ns,0.6666
-pfe_cluster,power_mw,98.8127
-pfe_cluster,setup_slack_ns,-0.003877
-pfe_cluster,synth_cells,61249
+pfe_cluster,power_mw,99.5279
+pfe_cluster,setup_slack_ns,0.026936
+pfe_cluster,synth_cells,61099
 pfe_cluster,timed_endpoints,176998
-pfe_cluster,wire_length_um,744311
+pfe_cluster,wire_length_um,748537
