@@ -49,3 +49,11 @@ Each run that decided something has a short record beside it.
    * - ``r12_slvt_hold_trial.rst``
      - Where the input port paths lose their cycle, and a trial, on a
        branch, of SLVT hold buffers
+   * - ``r13_r16_stopped_runs.rst``
+     - Four whole runs stopped before their verdicts; the decap fill's
+       smaller sign-off database
+   * - ``r17_partition_signoff.rst``
+     - The partition's whole run: every check but IR passes
+   * - ``r18_top_signoff.rst``
+     - The top's whole run and flat timing on the dense-grid layouts: the
+       misses that stand in signoff/pending

@@ -24,3 +24,6 @@ r10,121becb,pfe_top,final,-116.3,,0.5,0,0,,97901,trial on a branch; flat timing;
 r12,c2eda26,pfe_cluster,final,9.9,,9.4,0,0,39594,61256,trial on a branch; the flow's own report; SLVT hold buffers
 r12,c2eda26,pfe_top,final,-128.7,-231.6,3.4,0,0,,97901,trial on a branch; flat timing func; SLVT hold buffers; 800 edges over the reserve; 48432 hold buffers
 r11,faca641,pfe_top,signoff,,,,,,,97901,sign-off layout checks on the layouts of r09: grid macros power lvs pass; IR 5.94% VDD 6.27% VSS without partition power; DRC 39 V4 spacing markers in 792 of 3960 windows; power 95.5 mW top alone
+r17,89819e4,pfe_cluster,signoff,26.9,,10.2,0,0,39594,61099,whole sign-off run; OPEN: IR 0.667% VSS at a clock leaf buffer; every other check passed; power 99.5 mW
+r18,89819e4,pfe_top,signoff,-73.4,-72.81,-1.4,0,0,,97901,whole sign-off run; setup at SS 3213 endpoints on register paths; output hold 21 endpoints; 8784 ports without buffer; IR 2.69% VDD 2.56% VSS; V4 markers gone
+r18,89819e4,pfe_top,final,-85.06,-67.95,2.84,0,0,,97901,flat timing of both levels on the r18 layouts; skew within an edge 123 ps at SS; 13550 hold buffers from the top's timing ECO
