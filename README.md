@@ -23,20 +23,20 @@ east end beside the bank pins.
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Hold met in every mode at SS and FF; setup 3.9 ps short at SS on 23 core input paths (sign-off): **missed** | Flat over both levels: setup 87 ps short at SS on 6,052 input port paths, hold 4.4 ps short at FF on 12 bank and scan inputs: **missed**. The top's whole sign-off run r09, 5 of 12 timing sessions: setup 97.7 ps short at SS, hold 2.5 ps short at FF: **missed** | r08; r09, e1dcaa4 |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +26.9 ps, hold +10.2 ps (sign-off) | Sign-off: setup 73.4 ps short at SS on 3,213 of 93,039 endpoints (register paths in the thread picker and the crossbars); output hold 1.4 ps short at FF on 21 feed-through ports: **missed**. Flat over both levels: setup 85.1 ps short at SS on the same register paths, hold met at FF (+2.8 ps): **missed** | r17; r18, 89819e4 |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
-| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS, r08) | 485 to 608 ps (SS), flat | r09, e1dcaa4 |
-| Clock skew through both levels | at most 120 ps | 73 ps (SS, r08) | 108 ps within an edge (SS), flat | r09, e1dcaa4 |
+| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS, r08) | 495 to 630 ps (SS), flat | r18, 89819e4 |
+| Clock skew through both levels | at most 120 ps | 73 ps (SS, r08) | 123 ps within an edge (SS), flat: **missed** | r18, 89819e4 |
 | Port registers near the mean arrival (DR-14) | within 30 ps | 20.7 ps from each copy's mean, flat; the sign-off clocks check passed (r08) | 10.5 ps from the top's mean, flat | r09, e1dcaa4 |
 | SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
 | Utilization | 62% in partitions | 61.7% routed, 58% placed | 69% of the spine rows | r09, r04 |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 1.30% on VDD, 1.00% on VSS, at two clock buffers on a row end beside a macro (sign-off): **missed** | 5.94% on VDD, 6.27% on VSS at the spine's ends, with the partitions counted at no power (sign-off): **missed**. Sum (1.30 + 6.27)% x 1.25 = 9.45%: **missed** | r08; r11, faca641 |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | VDD met; 0.667% on VSS at a clock leaf buffer between straps (sign-off): **missed** | 2.69% on VDD, 2.56% on VSS, fed at the bumps, worst inside the east partitions (sign-off): **missed**. Sum (0.667 + 2.69)% x 1.25 = 4.20%: **missed** | r17; r18, 89819e4 |
 | Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r09, e1dcaa4 |
 | Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
 | Router violations | 0 | 0 | 0 | r08, r09 |
-| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | LVS passed; DRC: 39 V4 spacing markers beside partition edges, in the 792 of 3,960 windows that the deck ran on: **missed** | r08; r11, faca641 |
+| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | DRC passed in the 792 of 3,960 windows that the deck ran on; LVS: see run r18's record | r17; r18, 89819e4 |
 | Global route overflow | none | 47 edges over the 25% reserve, none over all tracks | 722 over the reserve, none over all tracks | r08, e49baac |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
@@ -46,22 +46,20 @@ east end beside the bank pins.
 ## Status
 
 Not signed off. Both levels are routed at full size with no router
-violation and have GDS. The partition has been through a whole sign-off
-run (run r08). The top's whole run needs well over eight hours on the
-build machine, since the sign-off command lets one step at a time work on
-the flat database, so its checks have run in parts on the layouts that
-this commit builds (runs r09 and r11). Passed: lock, size, structure,
-design, bench, coverage, gatesim, mutants, placement, crossings, grid,
-macros, power, LVS, and, with the partitions' scan inputs held in the
-functional comparison, equiv and rtl. Failed: four of the five timing
-sessions that have run (setup by up to 97.7 ps at SS in func and capture,
-hold by 2.5 ps at FF in capture and shift), IR (6.27% against 1.8%) and
-DRC (39 V4 spacing markers). Not run yet: the other seven timing sessions
-with the checks after them, and the
-router's rule check, whose first strip found 101 markers that have not
-been sorted from tile-edge ones. `signoff/pending` lists what is open. CI
-took 56 minutes on a clean clone of commit 6b83e2a, and built the final
-DEFs of both levels that runs r09 and r11 judge, byte for byte.
+violation and have GDS, and both have been through a whole sign-off run on
+the layouts that commit 89819e4 builds. The partition's run (r17) is OPEN
+with IR alone: 0.667% on VSS against its 0.6% share, at a cluster of clock
+buffers between M5 straps; every other check passes, timing in every mode
+at SS and FF included. The top's run (r18) fails on the items that
+`signoff/pending` lists: setup at SS on register paths in the thread
+picker and the crossbars (73.4 ps), output hold at FF on 21 feed-through
+ports (1.4 ps), 8,784 ports wired to the partitions' pins with no buffer,
+and IR (2.69% against 1.8%); lock, size, structure, design, bench,
+coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid, power,
+macros, parasitics and corners pass, and DRC finds nothing beyond the
+stock classes in the windows it ran on. The state of the top run's later
+checks is in run r18's record. Flat timing over both levels misses setup
+at SS by 85.1 ps on the same register paths, and meets hold at FF.
 
 Closed:
 
