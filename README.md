@@ -59,7 +59,9 @@ coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid, power,
 macros, parasitics and corners pass, and DRC finds nothing beyond the
 stock classes in the windows it ran on. The state of the top run's later
 checks is in run r18's record. Flat timing over both levels misses setup
-at SS by 85.1 ps on the same register paths, and meets hold at FF.
+at SS by 85.1 ps on the same register paths, and meets hold at FF. CI
+passed on a clean clone of commit cd12c46 in 33 minutes (the commits
+after it change only records, the README and the layout picture).
 
 Closed:
 
