@@ -140,6 +140,53 @@ foreach inst [$block getInsts] {
 }
 puts "clock cells moved off strap-free row ends: $moved"
 
+# Centre each large tree buffer on the nearest pair of M5 straps. Three
+# BUFx16f standing in adjacent rows halfway between two strap pairs drew
+# their current along 2.7 um of thin rails and dropped 0.667% on VSS
+# (run r17). The detailed placement after repair makes the spots legal.
+if {[info exists clock_buffers_on_straps] && $clock_buffers_on_straps} {
+  set pair_x {}
+  set previous {}
+  foreach x $strap_x {
+    if {$previous ne "" && $x - $previous < round(1.0 * $dbu)} {
+      lappend pair_x [expr {($x + $previous) / 2}]
+      set previous {}
+    } else {
+      set previous $x
+    }
+  }
+  set first_row [lindex [$block getRows] 0]
+  set site_width [[$first_row getSite] getWidth]
+  set site_origin [lindex [$first_row getOrigin] 0]
+  set centred 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match clkbuf_* [$inst getName]] || [$master getName] ne $clock_buffer} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set centre [expr {$x + $width / 2}]
+    set best {}
+    foreach pair $pair_x {
+      if {$best eq "" || abs($pair - $centre) < abs($best - $centre)} {
+        set best $pair
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    set new_x [expr {$best - $width / 2}]
+    set new_x [expr {$site_origin + round(double($new_x - $site_origin) / $site_width) * $site_width}]
+    if {$new_x != $x} {
+      $inst setLocation $new_x $y
+      incr centred
+    }
+  }
+  puts "tree buffers centred on M5 strap pairs: $centred ([llength $pair_x] pairs)"
+  detailed_placement
+}
+
 # Read the constraints again, now that port budgets can count from the
 # mean arrival at the registers
 set ::clock_tree_built 1

@@ -72,6 +72,8 @@ set repair_setup_margin 10.0
 # SS, under the 60 ps limit, with one level fewer than BUFx12f.
 set clock_wire_layer M5
 set clock_buffer BUFx16f_ASAP7_75t_SL
+# and is centred on an M5 strap pair (run r17: 0.667% on VSS between pairs)
+set clock_buffers_on_straps 1
 # Hold repair keeps 6 ps in hand, since hold inside a partition reads a few
 # ps worse in flat timing of both levels than in the partition alone
 set hold_margin 6
