@@ -70,8 +70,14 @@ proc save_stage {name} {
   puts [format "stage %s took %.0f s" $name [elapsed_run_time]]
 }
 
-proc read_constraints {} {
-  read_sdc $::env(SDC)
+# Read the constraints, after the wires' parasitics where a command for
+# them is given. Port budgets count from the mean clock arrival at the
+# registers, which the SDC works out as it is read: read before the wires,
+# the arrival lacked the tree's wire delay (174 ps against about 360 at FF
+# at the top), and repair chased port hold and setup misses that sign-off
+# never saw. The command runs again after the SDC, whose set_load is timed
+# right only once the wires are read again.
+proc read_constraints {{parasitics {}}} {
   source $::platform_dir/setRC.tcl
   foreach {layer resistance} $::layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
@@ -81,6 +87,25 @@ proc read_constraints {} {
   # The platform prices clock wires at 51 ohm/um, nearly three times the
   # M5 on which the tree is routed
   set_wire_rc -clock -layer $::clock_wire_layer
+
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+  read_sdc $::env(SDC)
+  if {$parasitics ne ""} {
+    uplevel #0 $parasitics
+  }
+}
+
+# Read one extraction at every corner of the session
+proc read_corner_spefs {spef} {
+  if {[llength $::corners] > 1} {
+    foreach corner_name $::corners {
+      read_spef -corner $corner_name $spef
+    }
+  } else {
+    read_spef $spef
+  }
 }
 
 # Each port's own buffer, which sign-off asks of every port that switches,

@@ -190,8 +190,7 @@ if {[info exists clock_buffers_on_straps] && $clock_buffers_on_straps} {
 # Read the constraints again, now that port budgets can count from the
 # mean arrival at the registers
 set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
+read_constraints {estimate_parasitics -placement}
 
 # Repair setup and hold at every corner of the session. The scan enable
 # tree stays out of setup repair, as at placement, since it only has to

@@ -3,9 +3,6 @@
 source [file dirname [info script]]/common.tcl
 source $flow_dir/scan.tcl
 load_stage 11_detail_route
-set ::clock_tree_built 1
-read_constraints
-
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
@@ -14,9 +11,8 @@ file mkdir $report_dir
 set spef $layout_dir/11_detail_route.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
-foreach corner_name $corners {
-  read_spef -corner $corner_name $spef
-}
+set ::clock_tree_built 1
+read_constraints [list read_corner_spefs $spef]
 
 # Note where every cell stands before repair
 set block [ord::get_db_block]

@@ -4,7 +4,7 @@ source [file dirname [info script]]/common.tcl
 source $flow_dir/scan.tcl
 load_stage 9_cts
 set ::clock_tree_built 1
-read_constraints
+read_constraints {estimate_parasitics -placement}
 
 set report_dir $layout_dir/reports
 file mkdir $report_dir

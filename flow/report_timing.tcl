@@ -4,11 +4,10 @@ source [file dirname [info script]]/common.tcl
 set stage $::env(STAGE)
 load_stage $stage
 set ::clock_tree_built 1
-read_constraints
 if {[info exists ::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  read_constraints [list read_spef $::env(SPEF)]
 } else {
-  estimate_parasitics -placement
+  read_constraints {estimate_parasitics -placement}
 }
 
 # The internal latency is the partition's own tree, from its timing view,

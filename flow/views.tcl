@@ -7,8 +7,7 @@ load_stage 13_final
 # without the port driving cells, which would be counted into every arc
 set ::pfe_views 1
 set ::clock_tree_built 1
-read_constraints
-read_spef $::env(FINAL_DIR)/$design.spef
+read_constraints [list read_spef $::env(FINAL_DIR)/$design.spef]
 
 # One corner a session, so that each view keeps its own clock-to-output
 set view_dir $::env(VIEW_DIR)
