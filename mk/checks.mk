@@ -129,7 +129,18 @@ endef
 flat-timing:
 	$(call flat_run,$(FLAT_DIR),pfe_top,pfe_cluster,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_CLUSTER_NETLIST),$(FLAT_CLUSTER_SPEF),$(FLAT_MODES),constraints/pfe_top_MODE.sdc)
 
-checks: check-shift-cluster check-shift-top check-fourstate check-bist-netlist flat-timing check-layout-figures
+# The top's core ports, wired straight to partition pins, each meet one
+# buffer inside the partition; the sign-off command can't see it there
+PORT_BUFFERS_TOP_NETLIST ?= $(BUILD)/pfe_top/final/pfe_top.v
+PORT_BUFFERS_CLUSTER_NETLIST ?= $(BUILD)/pfe_cluster/final/pfe_cluster.v
+
+.PHONY: check-port-buffers
+check-port-buffers:
+	$(CHECKS_RUN) scripts/checks/core_port_buffers.py --top-netlist $(PORT_BUFFERS_TOP_NETLIST) \
+	  --partition-netlist $(PORT_BUFFERS_CLUSTER_NETLIST)
+
+checks: check-shift-cluster check-shift-top check-fourstate check-bist-netlist flat-timing check-layout-figures \
+  check-port-buffers
 
 # Bad inputs. Each case passes only when its check fails, and for the
 # reason that the pattern names, on at least the given number of lines.
@@ -186,4 +197,16 @@ flat-timing-case:
 flat-timing-case-run:
 	$(call flat_run,$(CHECKS_DIR)/cases/flat,flat_top,flat_part,$(FLAT_CASE)/flat_top.v,$(FLAT_CASE)/flat_top.spef,$(FLAT_CASE)/flat_part.v,$(FLAT_CASE)/flat_part.spef,case,$(FLAT_CASE)/flat_MODE.sdc)
 
-check-cases: check-shift-case check-fourstate-case check-bist-netlist-case check-layout-figures-case flat-timing-case
+# The good netlists must pass, so that each failure belongs to the bad one
+PORT_BUFFERS_CASE := $(CHECKS_CASES)/port_buffers
+.PHONY: check-port-buffers-case
+check-port-buffers-case:
+	$(CHECKS_RUN) scripts/checks/core_port_buffers.py --top-netlist $(PORT_BUFFERS_CASE)/top.v \
+	  --partition-netlist $(PORT_BUFFERS_CASE)/partition.v
+	$(call expect_failure,port_buffers_top,$(CHECKS_RUN) scripts/checks/core_port_buffers.py \
+	  --top-netlist $(PORT_BUFFERS_CASE)/top_bad.v --partition-netlist $(PORT_BUFFERS_CASE)/partition.v,FAIL core_rd_addr\[1\]: the top.s net reaches INV,1)
+	$(call expect_failure,port_buffers_partition,$(CHECKS_RUN) scripts/checks/core_port_buffers.py \
+	  --top-netlist $(PORT_BUFFERS_CASE)/top.v --partition-netlist $(PORT_BUFFERS_CASE)/partition_bad.v,FAIL (core_rd_addr\[0\]|core_ds_valid): inside,2)
+
+check-cases: check-shift-case check-fourstate-case check-bist-netlist-case check-layout-figures-case flat-timing-case \
+  check-port-buffers-case

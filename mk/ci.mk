@@ -18,6 +18,7 @@ ci-quick: designs-check
 	$(MAKE) vectors CHECK=1
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-route-check
+	$(MAKE) check-port-buffers-case
 
 # Lock, design, bench and mutants at both levels. The partition is tested
 # where it stands, by the top's bench.
@@ -41,7 +42,7 @@ ci-layout:
 # mode and corner; the whole sign-off runs stay outside CI.
 ci-route:
 	$(MAKE) route-cluster route-top
-	$(MAKE) route-check bump-sources-check
+	$(MAKE) route-check bump-sources-check check-port-buffers
 	$(MAKE) flat-timing
 	$(MAKE) equiv-final-cluster equiv-final-top
 
