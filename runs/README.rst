@@ -57,3 +57,7 @@ Each run that decided something has a short record beside it.
    * - ``r18_top_signoff.rst``
      - The top's whole run and flat timing on the dense-grid layouts: the
        misses that stand in signoff/pending
+   * - ``r19_constraint_read_order.rst``
+     - The constraints read after the wires' parasitics, and scan_en and
+       test_mode out of the top's setup repair: flat timing at SS from
+       -200.6 to -16.8 ps

@@ -27,3 +27,7 @@ r11,faca641,pfe_top,signoff,,,,,,,97901,sign-off layout checks on the layouts of
 r17,89819e4,pfe_cluster,signoff,26.9,,10.2,0,0,39594,61099,whole sign-off run; OPEN: IR 0.667% VSS at a clock leaf buffer; every other check passed; power 99.5 mW
 r18,89819e4,pfe_top,signoff,-73.4,-72.81,-1.4,0,0,,97901,whole sign-off run; setup at SS 3213 endpoints on register paths; output hold 21 endpoints; 8784 ports without buffer; IR 2.69% VDD 2.56% VSS; V4 markers gone
 r18,89819e4,pfe_top,final,-85.06,-67.95,2.84,0,0,,97901,flat timing of both levels on the r18 layouts; skew within an edge 123 ps at SS; 13550 hold buffers from the top's timing ECO
+r19,3843efd,pfe_cluster,final,-11.53,-0.27,-46.54,0,0,,61106,build A: tree buffers on strap pairs; the flow's own report with the constraints read before the wires
+r19,3843efd,pfe_top,final,-200.55,,4.22,0,0,,98653,build A: flat timing; setup repair stopped on the scan enable tree; 12243 hold buffers; 1069 edges over the reserve
+r19,d68ae12,pfe_cluster,final,26.06,0,9.51,0,0,,61106,build B: constraints read after the wires; the flow's own report; 42 edges over the reserve
+r19,d68ae12,pfe_top,final,-16.80,,9.01,0,0,,98653,build B: flat timing; scan_en and test_mode out of setup repair; one clock gate enable at SS; 10581 hold buffers; 1844 edges over the reserve
