@@ -61,3 +61,5 @@ Each run that decided something has a short record beside it.
      - The constraints read after the wires' parasitics, and scan_en and
        test_mode out of the top's setup repair: flat timing at SS from
        -200.6 to -16.8 ps
+   * - ``r20_partition_signoff.rst``
+     - The partition's whole run: SIGNOFF PASS

@@ -31,3 +31,4 @@ r19,3843efd,pfe_cluster,final,-11.53,-0.27,-46.54,0,0,,61106,build A: tree buffe
 r19,3843efd,pfe_top,final,-200.55,,4.22,0,0,,98653,build A: flat timing; setup repair stopped on the scan enable tree; 12243 hold buffers; 1069 edges over the reserve
 r19,d68ae12,pfe_cluster,final,26.06,0,9.51,0,0,,61106,build B: constraints read after the wires; the flow's own report; 42 edges over the reserve
 r19,d68ae12,pfe_top,final,-16.80,,9.01,0,0,,98653,build B: flat timing; scan_en and test_mode out of setup repair; one clock gate enable at SS; 10581 hold buffers; 1844 edges over the reserve
+r20,241194e,pfe_cluster,signoff,27.63,,9.37,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.489% VDD 0.449% VSS; power 99.53 mW
