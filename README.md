@@ -14,7 +14,7 @@ return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
 
 ![Routed top level](doc/images/pfe_top.png)
 
-The routed top (M5 to M7) that runs r09 and r11 judge, as `make route-top` draws
+The routed top (M5 to M7) that run r21 judges (commit d68ae12), as `make route-top` draws
 it with `flow/picture.tcl`: six partitions in two rows of three around the
 spine, the dispatcher and control at the west end and the crossbars at the
 east end beside the bank pins.
@@ -23,21 +23,21 @@ east end beside the bank pins.
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +26.9 ps, hold +10.2 ps (sign-off) | Sign-off: setup 73.4 ps short at SS on 3,213 of 93,039 endpoints (register paths in the thread picker and the crossbars); output hold 1.4 ps short at FF on 21 feed-through ports: **missed**. Flat over both levels: setup 85.1 ps short at SS on the same register paths, hold met at FF (+2.8 ps): **missed** | r17; r18, 89819e4 |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +27.6 ps, hold +9.4 ps (sign-off) | Flat over both levels: setup 16.8 ps short at SS on clock gate enables in the return crossbar: **missed**; hold met at FF (+9.0 ps). Sign-off: run r21 | r20, 241194e; r19, d68ae12 |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
-| Clock insertion through both levels | at most 650 ps | 164 to 237 ps (SS, r08) | 495 to 630 ps (SS), flat | r18, 89819e4 |
-| Clock skew through both levels | at most 120 ps | 73 ps (SS, r08) | 123 ps within an edge (SS), flat: **missed** | r18, 89819e4 |
-| Port registers near the mean arrival (DR-14) | within 30 ps | 20.7 ps from each copy's mean, flat; the sign-off clocks check passed (r08) | 10.5 ps from the top's mean, flat | r09, e1dcaa4 |
+| Clock insertion through both levels | at most 650 ps | 173 to 239 ps (SS, the flow's report) | 511 to 627 ps (SS), flat | r19, d68ae12 |
+| Clock skew through both levels | at most 120 ps | 75 ps (SS, the flow's final report, with derates) | 101.7 ps within an edge (SS), flat | r19, d68ae12 |
+| Port registers near the mean arrival (DR-14) | within 30 ps | 21.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 10.5 ps from the top's mean, flat | r20, 241194e; r09, e1dcaa4 |
 | SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
-| Utilization | 62% in partitions | 61.7% routed, 58% placed | 69% of the spine rows | r09, r04 |
+| Utilization | 62% in partitions | 61% routed, 58.5% placed | 70% of the spine rows | r19, d68ae12 |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | VDD met; 0.667% on VSS at a clock leaf buffer between straps (sign-off): **missed** | 2.69% on VDD, 2.56% on VSS, fed at the bumps, worst inside the east partitions (sign-off): **missed**. Sum (0.667 + 2.69)% x 1.25 = 4.20%: **missed** | r17; r18, 89819e4 |
-| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r09, e1dcaa4 |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.489% on VDD, 0.449% on VSS (sign-off) | 2.69% on VDD, 2.56% on VSS, fed at the bumps, worst inside the east partitions (sign-off): **missed**. Sum (0.489 + 2.69)% x 1.25 = 3.97%: **missed** | r20, 241194e; r18, 89819e4 |
+| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r19, d68ae12 (make check-floorplan) |
 | Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
-| Router violations | 0 | 0 | 0 | r08, r09 |
-| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | DRC passed in the 792 of 3,960 windows that the deck ran on; LVS: see run r18's record | r17; r18, 89819e4 |
-| Global route overflow | none | 47 edges over the 25% reserve, none over all tracks | 722 over the reserve, none over all tracks | r08, e49baac |
+| Router violations | 0 | 0 | 0 | r19, d68ae12 |
+| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | DRC passed in the 792 of 3,960 windows that the deck ran on; LVS: run r21 | r20, 241194e; r18, 89819e4 |
+| Global route overflow | none | 42 edges over the 25% reserve, none over all tracks | 1,844 over the reserve, none over all tracks | r19, d68ae12 |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
 | Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,256 after synthesis, 84,990 routed | 97,901 after synthesis, 173,564 routed; 683,504 in all | r04, r07 |
@@ -45,23 +45,45 @@ east end beside the bank pins.
 
 ## Status
 
-Not signed off. Both levels are routed at full size with no router
-violation and have GDS, and both have been through a whole sign-off run on
-the layouts that commit 89819e4 builds. The partition's run (r17) is OPEN
-with IR alone: 0.667% on VSS against its 0.6% share, at a cluster of clock
-buffers between M5 straps; every other check passes, timing in every mode
-at SS and FF included. The top's run (r18) fails on the items that
-`signoff/pending` lists: setup at SS on register paths in the thread
-picker and the crossbars (73.4 ps), output hold at FF on 21 feed-through
-ports (1.4 ps), 8,784 ports wired to the partitions' pins with no buffer,
-and IR (2.69% against 1.8%); lock, size, structure, design, bench,
-coverage, equiv, rtl, placement, gatesim, mutants, crossings, grid, power,
-macros, parasitics and corners pass, and DRC finds nothing beyond the
-stock classes in the windows it ran on. The state of the top run's later
-checks is in run r18's record. Flat timing over both levels misses setup
-at SS by 85.1 ps on the same register paths, and meets hold at FF. CI
-passed on a clean clone of commit cd12c46 in 33 minutes (the commits
-after it change only records, the README and the layout picture).
+The partition is signed off; the top is not. Both levels are routed at
+full size with no router violation and have GDS, on the layouts that
+commit d68ae12 builds (run r19, build B).
+
+- Partition: the whole run r20 (commit 241194e) is **SIGNOFF PASS**, every
+  mode at SS and FF: setup +27.6 ps, hold +9.4 ps, IR 0.489% on VDD and
+  0.449% on VSS against the 0.6% share, power 99.53 mW.
+- Top: the whole run r21 on the same layouts started at commit 241194e.
+  By the time of this README it had passed lock, size, design, structure,
+  equiv, bench, coverage, rtl, gatesim, mutants, grid, parasitics, macros,
+  corners and placement, and held open what `signoff/pending` lists: setup
+  at SS 14.8 ps short on 936 of 93,039 endpoints (bank return inputs behind
+  hold buffers, and core inputs wired straight to the partitions), hold met
+  at FF, and the port buffer rule on the 8,784 core ports, whose row
+  carries a `tool:` reason (below). Its record in `runs/` gives the
+  checks reported later.
+- Flat timing of both levels (`make flat-timing`, run r19, build B): setup
+  16.8 ps short at SS on clock gate enables in the return crossbar, hold
+  met at FF (+9.0 ps), skew within an edge 101.7 ps.
+- The project's own checks on the same layouts: scan shift through the
+  partition's 4 chains and all 28 chains, the four-state reset
+  simulation, BIST on the netlist (clean, and a stuck bit flagged at its
+  macro and address), the floorplan and scan check, the routing check and
+  the core port buffer check all pass. The layout figures script needs the
+  top's sign-off report, which run r21 writes at its end.
+- IR at the top: 2.69% on VDD and 2.56% on VSS against 1.8% in run r18,
+  with the worst points inside the east partitions; the project's own
+  estimate on the same bumps read 0.97% and 1.06%, and the difference is
+  not explained yet.
+
+The sign-off command's port buffer rule can't serve the top's core ports:
+the floorplan has the partitions abut the die edge, so the top wires each
+core port straight to a partition pin, and the command, which reads a
+partition by its abstract and timing view, takes the pin for logic. The
+partition puts a buffer at every such pin, which its own whole run passes.
+`signoff/pending` keeps the item open with a `tool:` reason, and `make
+check-port-buffers` stands in for it (`scripts/checks/README.rst`): on the
+routed netlists, each of the 8,784 ports reaches one partition pin and
+nothing else, and one buffer behind it.
 
 Closed:
 
@@ -71,45 +93,7 @@ Closed:
 - Floorplan, power grid, placement-ordered scan with lockup latches,
   clock trees, routing with a timing ECO stage, GDS at both levels, the
   partition's views, and equivalence of the routed netlists with the RTL.
-- Clock insertion (608 ps), skew within an edge (108 ps) and the port
-  registers' distance from their level's mean (10.5 ps at the top, 20.7 ps
-  in the partitions) through both levels, and every layout figure of the
-  project's own script but the IR sum (run r09).
-- The project's own scan shift, four-state and BIST netlist checks on the
-  routed netlists (run r08).
-
-Open:
-
-- Flat timing of both levels: 6,052 endpoints miss setup at SS by up to
-  87 ps, and 12 miss hold at FF by up to 4.4 ps, almost all on input port
-  paths. A register's early and late clock arrivals differ by about 18% of
-  its insertion at SS (the 5% derates and the Liberty's range of input
-  capacitance), and a port budget gets no reconvergence credit, so about
-  95 ps of the cycle is lost at SS, and the hold buffers that the same
-  spread asks for at FF take twice their delay at SS (run r12). A tree of
-  about 350 ps at SS would leave room; margins only trade one corner
-  against the other (runs r10, r12).
-- The top's IR drop: each net's M8 straps stand 100 um apart, so the
-  crossbars and the dispatcher at the spine's ends are fed along 40 to
-  50 um of M7 and M6 straps (run r11). The drop with the partitions' own
-  power has not been read yet.
-- The top's DRC (V4 spacing beside partition edges), the router's rule
-  check, and the timing sessions and checks that have not run (run r11).
-- The top's levels check: the partition's whole run read a GDS streamed
-  with a time stamp. GDS is now streamed without one, and the partition
-  needs a whole run on such a GDS.
-- Mutants: the top's check catches 27 of 30 and 19 of 20, and the
-  partition's 29 of 30 and 19 of 20, with the bench of commit faca641. The
-  survivors left are argued to be invisible at the ports in run r11's
-  record.
-- Partition: setup 3.9 ps short at SS on 23 core input paths, a static
-  drop of 1.30% against its 0.6% share at two clock buffers beside a macro,
-  and one core input left without its port buffer by setup repair
-  (run r08). Its other 24 sign-off checks passed. A branch (run r12) holds
-  port nets with their buffers through every repair, moves clock cells off
-  strap-free row ends and takes SLVT hold buffers; its flow reports +14.3
-  ps of setup at SS and +6.2 ps of hold at FF, and its sign-off checks have
-  not run yet.
+- The partition's sign-off (run r20).
 
 RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
 commit 213f09b (the request issue register); an assertion change made in
