@@ -63,3 +63,10 @@ Each run that decided something has a short record beside it.
        -200.6 to -16.8 ps
    * - ``r20_partition_signoff.rst``
      - The partition's whole run: SIGNOFF PASS
+   * - ``r21_top_signoff.rst``
+     - The top's whole run on the same layouts: setup at SS down to 14.8 ps
+       on 936 input paths, hold met; the run's port audits outlast a
+       working session
+   * - ``r22_port_budget_trial.rst``
+     - A trial of late and early port budgets in the flow's two-corner
+       sessions, not taken: flat timing at SS went from -16.8 to -32.4 ps
