@@ -32,5 +32,5 @@ r19,3843efd,pfe_top,final,-200.55,,4.22,0,0,,98653,build A: flat timing; setup r
 r19,d68ae12,pfe_cluster,final,26.06,0,9.51,0,0,,61106,build B: constraints read after the wires; the flow's own report; 42 edges over the reserve
 r19,d68ae12,pfe_top,final,-16.80,,9.01,0,0,,98653,build B: flat timing; scan_en and test_mode out of setup repair; one clock gate enable at SS; 10581 hold buffers; 1844 edges over the reserve
 r20,241194e,pfe_cluster,signoff,27.63,,9.37,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.489% VDD 0.449% VSS; power 99.53 mW
-r21,241194e,pfe_top,signoff,-14.83,-3.52,,0,0,,97901,whole sign-off run not finished: setup at SS 936 endpoints on input ports; hold met; port buffers open under a tool row; DRC pass; audits slower than a session
+r21,241194e,pfe_top,signoff,-14.83,-3.52,,0,0,,,whole sign-off run not finished: setup at SS 936 endpoints on input ports; hold met; port buffers open under a tool row; DRC pass; audits slower than a session
 r22,d68ae12,pfe_top,final,-32.36,,9.51,0,0,,98653,trial on a branch not kept: late and early port budgets in two-corner sessions; 14949 ECO hold buffers; scan inputs worst at SS
