@@ -55,12 +55,16 @@ commit d68ae12 builds (run r19, build B).
 - Top: the whole run r21 on the same layouts started at commit 241194e.
   By the time of this README it had passed lock, size, design, structure,
   equiv, bench, coverage, rtl, gatesim, mutants, grid, parasitics, macros,
-  corners and placement, and held open what `signoff/pending` lists: setup
-  at SS 14.8 ps short on 936 of 93,039 endpoints (bank return inputs behind
-  hold buffers, and core inputs wired straight to the partitions), hold met
-  at FF, and the port buffer rule on the 8,784 core ports, whose row
-  carries a `tool:` reason (below). Its record in `runs/` gives the
-  checks reported later.
+  corners, placement, crossings and DRC, and held open what
+  `signoff/pending` lists: setup at SS 14.8 ps short on 936 of 93,039
+  endpoints (bank return inputs behind hold buffers, and core inputs wired
+  straight to the partitions), and the port buffer rule on the 8,784 core
+  ports, whose row carries a `tool:` reason (below); hold is met in every
+  mode. Power, IR, LVS, routing, the timing audits (exceptions, clocks,
+  constrained, sdc) and levels had not reported: the audits trace every
+  one of the top's 11,986 ports and had done about 1,400 in an hour, so
+  the top's whole run needs far longer than one working session (run
+  r21's record).
 - Flat timing of both levels (`make flat-timing`, run r19, build B): setup
   16.8 ps short at SS on clock gate enables in the return crossbar, hold
   met at FF (+9.0 ps), skew within an edge 101.7 ps.
@@ -70,6 +74,9 @@ commit d68ae12 builds (run r19, build B).
   macro and address), the floorplan and scan check, the routing check and
   the core port buffer check all pass. The layout figures script needs the
   top's sign-off report, which run r21 writes at its end.
+- CI (`.ci/run` with an empty HOME, on a clean clone of commit d897ea8)
+  passed in 44 minutes beside run r21; the later commits change records,
+  the README, `signoff/pending`, the review table and the picture.
 - IR at the top: 2.69% on VDD and 2.56% on VSS against 1.8% in run r18,
   with the worst points inside the east partitions; the project's own
   estimate on the same bumps read 0.97% and 1.06%, and the difference is
