@@ -3,7 +3,7 @@ r21: the top's whole sign-off run on the layouts of run r19 (build B)
 
 ``signoff run signoff/pfe_top.toml -j 8 --record`` at commit 241194e,
 started at 17:58 beside the partition's run r20, on the layouts of run
-r19's build B. At 20:25 it had reported:
+r19's build B. At 20:20 it had reported:
 
 .. code-block:: text
 
