@@ -39,9 +39,9 @@ Not reported when the records were written: power, ir, lvs, routing,
 exceptions, clocks, constrained, sdc and levels. The timing audit sessions
 (one a mode, each on one thread) had started at 19:21 and 19:23 for
 capture and func; each traces the paths of every one of the top's 11,986
-ports, before and after the exceptions, and had traced about 1,400 ports
-by 20:19, with the rate falling to about ten ports a minute. At that rate
-the audits alone take many hours more, so this run does not reach its
-verdict within one working session of eight hours. The partition's
+ports, before and after the exceptions. The func session had traced
+about 1,400 ports by 20:19 and 5,487 by 21:20, in its first pass, so its
+second pass, and with it the run's verdict, falls well past eight hours
+from the start. The partition's
 audits, on about a quarter of the ports and a ninth of the instances,
 took 35 minutes in run r20.

@@ -62,9 +62,9 @@ commit d68ae12 builds (run r19, build B).
   ports, whose row carries a `tool:` reason (below); hold is met in every
   mode. Power, IR, LVS, routing, the timing audits (exceptions, clocks,
   constrained, sdc) and levels had not reported: the audits trace every
-  one of the top's 11,986 ports and had done about 1,400 in an hour, so
-  the top's whole run needs far longer than one working session (run
-  r21's record).
+  one of the top's 11,986 ports, before and after the exceptions, and had
+  done 5,487 of the first pass two hours in, so the top's whole run needs
+  longer than one working session (run r21's record).
 - Flat timing of both levels (`make flat-timing`, run r19, build B): setup
   16.8 ps short at SS on clock gate enables in the return crossbar, hold
   met at FF (+9.0 ps), skew within an edge 101.7 ps.
