@@ -40,8 +40,8 @@ exceptions, clocks, constrained, sdc and levels. The timing audit sessions
 (one a mode, each on one thread) had started at 19:21 and 19:23 for
 capture and func; each traces the paths of every one of the top's 11,986
 ports, before and after the exceptions. The func session had traced
-about 1,400 ports by 20:19 and 5,487 by 21:20, in its first pass, so its
-second pass, and with it the run's verdict, falls well past eight hours
-from the start. The partition's
+about 1,400 ports by 20:19 and 5,487 by 21:20, in its first pass; carried on at that pace, the
+second pass, and with it the run's verdict, ends after the eight hours of
+a working session. The partition's
 audits, on about a quarter of the ports and a ninth of the instances,
 took 35 minutes in run r20.
