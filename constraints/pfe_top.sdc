@@ -24,8 +24,9 @@ set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # On-chip variation
-set_timing_derate -early -cell_delay -net_delay 0.95
-set_timing_derate -late -cell_delay -net_delay 1.05
+set ocv_derate 0.05
+set_timing_derate -early -cell_delay -net_delay [expr {1 - $ocv_derate}]
+set_timing_derate -late -cell_delay -net_delay [expr {1 + $ocv_derate}]
 
 # Test pins: scan_en and test_mode in each mode
 set mode_pins {func {0 0} shift {1 1} capture {0 1} mbist {0 0}}
@@ -49,66 +50,80 @@ set_load 10 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers. With
 # one corner loaded, as in sign-off, each delay is offset by that mean.
-# Sessions of several corners take the register nearest the mean as the
-# reference instead, whose own clock path then takes the early and late
-# derates with no common part to credit, about 95 ps at SS (run r12).
+# Sessions of several corners can give a delay only one value for all of
+# them, so they take the register nearest the mean as the reference
+# instead. That register's own clock path then takes the late derate on
+# the launch side of an input and the early one on the capture side of an
+# output, with no common part to credit: about 5% of the insertion more
+# than the mean asks for, on each side (run r12). Each delay there is
+# moved back by that share of the slowest corner's mean arrival for the
+# late checks and of the fastest corner's for the early ones, so that
+# repair mends the ports' hold and setup as sign-off times them.
 source /opt/signoff/sdc.tcl
 proc port_reference {clock} {
-  if {[llength [sta::scenes]] > 1} {
-    return [list [at_mean_arrival $clock] 0.0]
+  global ocv_derate
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  if {[llength $scenes] > 1} {
+    set means [lmap scene $scenes { mean_clock_arrival $clock $scene }]
+    set late_shift [expr {$ocv_derate * [tcl::mathfunc::max {*}$means]}]
+    set early_shift [expr {$ocv_derate * [tcl::mathfunc::min {*}$means]}]
+    # -clock and -reference_pin; input late and early, output late and early offsets
+    return [list [at_mean_arrival $clock] [expr {-$late_shift}] $early_shift $late_shift [expr {-$early_shift}]]
   }
-  return [list [list -clock $clock] [mean_clock_arrival $clock]]
+  set mean [mean_clock_arrival $clock]
+  return [list [list -clock $clock] $mean $mean $mean $mean]
 }
-lassign [port_reference clk] clk_outside clk_mean
-lassign [port_reference hclk] hclk_outside hclk_mean
-lassign [port_reference tck] tck_outside tck_mean
+# Each port's budget in the form of the session, as above
+proc port_budget {clock inputs outputs budget} {
+  global port_offsets
+  lassign [dict get $port_offsets $clock] outside in_late in_early out_late out_early
+  if {[llength $inputs]} {
+    set_input_delay {*}$outside -max [expr {$in_late + $budget}] $inputs
+    set_input_delay {*}$outside -min $in_early $inputs
+  }
+  if {[llength $outputs]} {
+    set_output_delay {*}$outside -max [expr {$budget - $out_late}] $outputs
+    set_output_delay {*}$outside -min [expr {-$out_early}] $outputs
+  }
+}
+set port_offsets [dict create]
+foreach clock {clk hclk tck} {
+  dict set port_offsets $clock [port_reference $clock]
+}
 
 # Header input
 set header_inputs [get_ports -filter "direction == input" hdr_*]
 set header_outputs [get_ports -filter "direction == output" hdr_*]
-set_input_delay {*}$clk_outside -max [expr {$clk_mean + 235}] $header_inputs
-set_input_delay {*}$clk_outside -min $clk_mean $header_inputs
-set_output_delay {*}$clk_outside -max [expr {235 - $clk_mean}] $header_outputs
-set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $header_outputs
+port_budget clk $header_inputs $header_outputs 235
 
 # Core ports
 set core_inputs [get_ports -filter "direction == input" core_*]
 set core_outputs [get_ports -filter "direction == output" core_*]
-set_input_delay {*}$clk_outside -max [expr {$clk_mean + 300}] $core_inputs
-set_input_delay {*}$clk_outside -min $clk_mean $core_inputs
-set_output_delay {*}$clk_outside -max [expr {300 - $clk_mean}] $core_outputs
-set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $core_outputs
+port_budget clk $core_inputs $core_outputs 300
 
 # Bank ports
 set bank_inputs [get_ports -filter "direction == input" bank_*]
 set bank_outputs [get_ports -filter "direction == output" bank_*]
-set_input_delay {*}$clk_outside -max [expr {$clk_mean + 365}] $bank_inputs
-set_input_delay {*}$clk_outside -min $clk_mean $bank_inputs
-set_output_delay {*}$clk_outside -max [expr {365 - $clk_mean}] $bank_outputs
-set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $bank_outputs
+port_budget clk $bank_inputs $bank_outputs 365
 
 # AHB-Lite slave
 set ahb_inputs [get_ports -filter "direction == input" ahb_*]
 set ahb_outputs [get_ports -filter "direction == output" ahb_*]
-set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + 800}] $ahb_inputs
-set_input_delay {*}$hclk_outside -min $hclk_mean $ahb_inputs
+port_budget hclk $ahb_inputs $ahb_outputs 800
 
 # hresetn is released on an hclk edge by the fabric, so it is timed as a bus input
-set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + 800}] [get_ports hresetn]
-set_input_delay {*}$hclk_outside -min $hclk_mean [get_ports hresetn]
-set_output_delay {*}$hclk_outside -max [expr {800 - $hclk_mean}] $ahb_outputs
-set_output_delay {*}$hclk_outside -min [expr {-$hclk_mean}] $ahb_outputs
+port_budget hclk [get_ports hresetn] {} 800
 
 # TAP
 set tap_inputs [get_ports -filter "direction == input" tap_*]
-set_input_delay {*}$tck_outside -max [expr {$tck_mean + 10000}] $tap_inputs
-set_input_delay {*}$tck_outside -min $tck_mean $tap_inputs
+port_budget tck $tap_inputs {} 10000
 
 # tap_tdo is launched on the falling edge of tck, so its budget counts
 # against that edge. Against the rising edge the 10 ns outside would leave
 # no time inside the block.
-set_output_delay {*}$tck_outside -clock_fall -max [expr {10000 - $tck_mean}] [get_ports tap_tdo]
-set_output_delay {*}$tck_outside -clock_fall -min [expr {-$tck_mean}] [get_ports tap_tdo]
+lassign [dict get $port_offsets tck] tck_outside - - tck_out_late tck_out_early
+set_output_delay {*}$tck_outside -clock_fall -max [expr {10000 - $tck_out_late}] [get_ports tap_tdo]
+set_output_delay {*}$tck_outside -clock_fall -min [expr {-$tck_out_early}] [get_ports tap_tdo]
 
 # Scan pins. They carry data only in shift. The other modes hold them to
 # the same share of the cycle, half, so that the chains stay timed there.
@@ -126,22 +141,22 @@ for {set chain 0} {$chain < 27} {incr chain} {
     lappend scan_inputs [get_ports "scan_in\[$chain\]"]
 }
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$clk_outside -max [expr {$clk_mean + $scan_budget}] $scan_inputs
-set_input_delay {*}$clk_outside -min $clk_mean $scan_inputs
-set_output_delay {*}$clk_outside -max [expr {$scan_budget - $clk_mean}] $scan_outputs
+lassign [dict get $port_offsets clk] clk_outside clk_in_late clk_in_early clk_out_late clk_out_early
+set_input_delay {*}$clk_outside -max [expr {$clk_in_late + $scan_budget}] $scan_inputs
+set_input_delay {*}$clk_outside -min $clk_in_early $scan_inputs
+set_output_delay {*}$clk_outside -max [expr {$scan_budget - $clk_out_late}] $scan_outputs
 
 # scan_in[27] against hclk
-set_input_delay {*}$hclk_outside -max [expr {$hclk_mean + $scan_budget}] $hclk_scan_input
-set_input_delay {*}$hclk_outside -min $hclk_mean $hclk_scan_input
+port_budget hclk $hclk_scan_input {} $scan_budget
 
 # Repair times scan_en at the functional period. Give it no outside delay
 # there, so that repair builds its tree and mends the shift hold paths
 # without chasing a budget that only shift has to meet. The scan inputs
 # keep theirs, which the functional modes hold them to.
 if {$::pfe_mode eq "flow"} {
-    set_input_delay {*}$clk_outside -max $clk_mean [get_ports scan_en]
+    set_input_delay {*}$clk_outside -max $clk_in_late [get_ports scan_en]
 }
-set_output_delay {*}$clk_outside -min [expr {-$clk_mean}] $scan_outputs
+set_output_delay {*}$clk_outside -min [expr {-$clk_out_early}] $scan_outputs
 
 # Reset pins assert asynchronously and are released through a synchronizer,
 # so each is bounded by its domain's period and has no hold check
