@@ -49,9 +49,9 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 proc port_reference {clock} {
   global ocv_derate
-  set scenes [lmap scene [sta::scenes] { $scene name }]
+  set scenes [sta::scenes]
   if {[llength $scenes] > 1} {
-    set means [lmap scene $scenes { mean_clock_arrival $clock $scene }]
+    set means [lmap scene $scenes { mean_clock_arrival $clock [$scene name] }]
     set late_shift [expr {$ocv_derate * [tcl::mathfunc::max {*}$means]}]
     set early_shift [expr {$ocv_derate * [tcl::mathfunc::min {*}$means]}]
     # -clock and -reference_pin; input late and early, output late and early offsets

@@ -83,8 +83,10 @@ set stage_band 12.0
 set east_band_width 30.0
 # The crossbars filled their region at 0.65 and the global route overflowed
 # there, while the middle of the spine stayed sparse. At 0.5 the east
-# region spreads about 290 um along the spine.
-set region_density 0.5
+# region spread about 290 um along the spine, and its stores still
+# overflowed all tracks on two edges once the partitions' views changed
+# (run r23); 0.45 spreads it about 320 um.
+set region_density 0.45
 set spine_regions {
   {^g_part\[(\d)\]\.u_port\.} port
   {^g_part\[(\d)\]\.g_\w+\[(\d)\]\.} stage

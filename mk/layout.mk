@@ -97,9 +97,16 @@ $(LAYOUT_CLUSTER_DIR)/%.odb: $(LAYOUT_CLUSTER_DIR)/%.sha256
 
 # Partition views for the top and for sign-off, from the routed
 # partition, one corner a session
-$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/views.tcl scripts/lef_clear_pins.py
+# The supply straps are cut one M7 pitch of the top apart, with the cuts
+# 1.4 um or more clear of the top's M7 straps over all three partition
+# columns, so that the top's grid joins them where it did before the cut.
+LEF_SUPPLY_PIECES := --layer M6 --pitch 10.8 --offset 6.5
+
+$(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_%.lib: $(LAYOUT_CLUSTER_DIR)/13_final.odb flow/views.tcl scripts/lef_clear_pins.py \
+  scripts/lef_supply_pieces.py
 	$(call layout_run,pfe_cluster,$(LAYOUT_CLUSTER_DIR),$(LAYOUT_CLUSTER_NETLIST),$(LAYOUT_CLUSTER_SDC),CORNER=$* VIEW_DIR=$(LAYOUT_CLUSTER_VIEWS) FINAL_DIR=$(LAYOUT_CLUSTER_FINAL),views.tcl)
 	$(if $(filter SS,$*),python3 scripts/lef_clear_pins.py $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef)
+	$(if $(filter SS,$*),python3 scripts/lef_supply_pieces.py $(LEF_SUPPLY_PIECES) $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef)
 
 $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster.lef $(LAYOUT_CLUSTER_VIEWS)/scan_chains.tsv: $(LAYOUT_CLUSTER_VIEWS)/pfe_cluster_SS.lib
 
