@@ -95,10 +95,10 @@ are written up in ``tests/cases/model_*.txt``.
      - Serious
      - Port registers along the outer edge, buffer pairs facing 15 um
        channels, partitions of about 245 x 118 um.
-     - Run r19 (build B, commit d68ae12): the partition's global route has
-       42 edges over the 25% reserve and none over all tracks, and routes
-       with no violation; its whole sign-off run r20 passes routing, DRC
-       and LVS (run r04 first read 36 edges over the reserve)
+     - Run r23 (commit 3da8a8f): the partition's global route has 23
+       edges over the 25% reserve and none over all tracks, and routes
+       with no violation (runs r04 and r19 read 36 and 42 edges); its
+       whole sign-off run r24 passes routing, DRC and LVS
    * - DR-11
      - The 2,500 bank pins take 85% of the M4 and M6 tracks of an 80 um
        spine end.
@@ -107,17 +107,18 @@ are written up in ``tests/cases/model_*.txt``.
        half the tracks.
      - Run r06: the 2,496 east pins sit on M4 and M6 clear of the M6
        straps, and the top routes with no violation; so it does again in
-       run r19 (build B), with 1,844 gcell edges over the 25% reserve,
-       mostly at the crossbars' east end, and none over all tracks
+       run r23 (commit 3da8a8f), with 801 gcell edges over the 25% reserve,
+       all at the crossbars' east end, and none over all tracks (1,844 in
+       run r19)
    * - DR-12
      - Sizing at 62% on plain flops reaches about 66% after the scan swap and
        hold buffers.
      - Minor
      - Size on the scan-swapped area plus about 15%, and confirm on the
        placed design.
-     - Run r19 (build B): 58.5% placed (``make check-floorplan``) and 61%
-       routed (run r04 read 58% and 61%); the floorplan check in CI holds
-       the placed utilization
+     - Run r23 (commit 3da8a8f): 58.5% placed (``make check-floorplan``)
+       and 61% routed (run r04 read 58% and 61%); the floorplan check in CI
+       holds the placed utilization
    * - DR-13
      - When only one partition has free threads it is sent one header per
        cycle, four lines per cycle into a one-line request port.
@@ -134,9 +135,10 @@ are written up in ``tests/cases/model_*.txt``.
        mean arrival and each partition copy's within 20.7 ps of the copy's
        mean (``make flat-timing``, judged by ``make
        check-layout-figures``). Run r07 had read the bank port registers
-       81 ps from the mean on the layout of commit 2ee630c. Run r20: the
-       partition's sign-off clocks check finds its 2,371 port registers
-       within 21.4 ps of the mean at SS, TT and FF
+       81 ps from the mean on the layout of commit 2ee630c. Run r23 (commit
+       3da8a8f): the top's port registers lie within 14.3 ps of the top's
+       mean and each copy's within 15.3 ps, in flat timing of every mode at
+       SS and FF
    * - DR-15
      - M/D/1 gives a mean queue, not the chance of exceeding a depth.
      - Minor

@@ -34,3 +34,6 @@ r19,d68ae12,pfe_top,final,-16.80,,9.01,0,0,,98653,build B: flat timing; scan_en 
 r20,241194e,pfe_cluster,signoff,27.63,,9.37,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.489% VDD 0.449% VSS; power 99.53 mW
 r21,241194e,pfe_top,signoff,-14.83,-3.52,,0,0,,,whole sign-off run not finished: setup at SS 936 endpoints on input ports; hold met; port buffers open under a tool row; DRC pass; audits slower than a session
 r22,d68ae12,pfe_top,final,-32.36,,9.51,0,0,,98653,trial on a branch not kept: late and early port budgets in two-corner sessions; 14949 ECO hold buffers; scan inputs worst at SS
+r23,2fadd40,pfe_top,final,-5.87,-0.25,9.51,0,0,,98653,flat timing: port delays of two-corner sessions moved back by the derate share; 11034 ECO hold buffers; 661 edges over the reserve
+r23,3da8a8f,pfe_cluster,final,28.48,0,9.18,0,0,,61106,the flow's own report: core input hold repaired with 20 ps in hand; 23 edges over the reserve
+r23,3da8a8f,pfe_top,final,8.76,0,6.65,0,0,,98653,flat timing: crossbar region at 0.45; 14093 ECO hold buffers; 801 edges over the reserve; the flow's own one-corner report +5.57 ps at SS and +4.47 ps hold at FF
