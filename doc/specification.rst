@@ -726,6 +726,13 @@ which are their supply pins. The top routes signals up to M7. Its M7 straps
 join the partitions' M6 straps, and M8 and M9 form a mesh under bumps at a
 50 um pitch over the whole block, VDD and VSS alternating.
 
+The sign-off IR check of the top draws each partition's current at one point
+for each of its supply pin shapes. The partition's abstract therefore gives
+each M6 strap in 10.8 um pieces, one for each M7 strap of the top, so that the
+current is drawn along the strap as the partition's rows draw it. With
+whole straps the top read 2.69% (runs r18 and r23); with the cut straps it
+reads 1.04% (run r25).
+
 The static limit is 3% per rail at 1.25 times full-dispatch power, with every
 core reading, every bank port returning and each macro at 4 mW. Drop is
 linear in current, so the limit is 3% / 1.25 = 2.4% at the workload's own

@@ -70,3 +70,13 @@ Each run that decided something has a short record beside it.
    * - ``r22_port_budget_trial.rst``
      - A trial of late and early port budgets in the flow's two-corner
        sessions, not taken: flat timing at SS went from -16.8 to -32.4 ps
+   * - ``r23_port_derates_and_supply_pins.rst``
+     - Port delays of the flow's several-corner sessions moved back by the
+       derate share, the partition's core input hold margin at 20 ps, the
+       crossbar region at 0.45, and the partition's supply pins cut into
+       pieces: flat timing passes, and the top's IR figure is explained
+   * - ``r24_partition_signoff.rst``
+     - The partition's whole run on those layouts: SIGNOFF PASS
+   * - ``r25_top_signoff.rst``
+     - The top's sign-off in parts on the same layouts: slack, IR, DRC, LVS
+       and levels pass; the port buffer rule stays under its tool row

@@ -37,3 +37,5 @@ r22,d68ae12,pfe_top,final,-32.36,,9.51,0,0,,98653,trial on a branch not kept: la
 r23,2fadd40,pfe_top,final,-5.87,-0.25,9.51,0,0,,98653,flat timing: port delays of two-corner sessions moved back by the derate share; 11034 ECO hold buffers; 661 edges over the reserve
 r23,3da8a8f,pfe_cluster,final,28.48,0,9.18,0,0,,61106,the flow's own report: core input hold repaired with 20 ps in hand; 23 edges over the reserve
 r23,3da8a8f,pfe_top,final,8.76,0,6.65,0,0,,98653,flat timing: crossbar region at 0.45; 14093 ECO hold buffers; 801 edges over the reserve; the flow's own one-corner report +5.57 ps at SS and +4.47 ps hold at FF
+r24,3da8a8f,pfe_cluster,signoff,31.14,0,8.98,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.441% VDD 0.424% VSS; power 99.32 mW
+r25,3da8a8f,pfe_top,signoff,6.2,0,4.2,0,,,98653,sign-off in parts: slack IR DRC LVS levels pass; port buffers open under a tool row; routing rule check not reported at the record

@@ -14,7 +14,7 @@ return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
 
 ![Routed top level](doc/images/pfe_top.png)
 
-The routed top (M5 to M7) that run r21 judges (commit d68ae12), as `make route-top` draws
+The routed top (M5 to M7) of commit 3da8a8f, which run r25 judges, as `make route-top` draws
 it with `flow/picture.tcl`: six partitions in two rows of three around the
 spine, the dispatcher and control at the west end and the crossbars at the
 east end beside the bank pins.
@@ -23,21 +23,21 @@ east end beside the bank pins.
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +27.6 ps, hold +9.4 ps (sign-off) | Flat over both levels: setup 16.8 ps short at SS on clock gate enables in the return crossbar: **missed**; hold met at FF (+9.0 ps). Sign-off: run r21 | r20, 241194e; r19, d68ae12 |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +31.1 ps, hold +9.0 ps (sign-off) | Flat over both levels, every mode: setup +8.8 ps at SS, hold +6.7 ps at FF. Sign-off, every mode: setup +6.2 ps at SS, hold +4.2 ps at FF | r24, 3da8a8f; r23, 3da8a8f; r25, 3da8a8f |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
-| Clock insertion through both levels | at most 650 ps | 173 to 239 ps (SS, the flow's report) | 511 to 627 ps (SS), flat | r19, d68ae12 |
-| Clock skew through both levels | at most 120 ps | 75 ps (SS, the flow's final report, with derates) | 101.7 ps within an edge (SS), flat | r19, d68ae12 |
-| Port registers near the mean arrival (DR-14) | within 30 ps | 21.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 10.5 ps from the top's mean, flat | r20, 241194e; r09, e1dcaa4 |
+| Clock insertion through both levels | at most 650 ps | 158 to 221 ps (SS, the flow's final report) | 490 to 610 ps (SS), flat | r23, 3da8a8f |
+| Clock skew through both levels | at most 120 ps | 34.2 ps (sign-off) | 108.0 ps within an edge (SS), flat | r24, 3da8a8f; r23, 3da8a8f |
+| Port registers near the mean arrival (DR-14) | within 30 ps | 16.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 14.3 ps from the top's mean, flat | r24, 3da8a8f; r23, 3da8a8f |
 | SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
-| Utilization | 62% in partitions | 61% routed, 58.5% placed | 70% of the spine rows | r19, d68ae12 |
+| Utilization | 62% in partitions | 61% routed, 58.5% placed | 69% of the spine rows | r23, 3da8a8f |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.489% on VDD, 0.449% on VSS (sign-off) | 2.69% on VDD, 2.56% on VSS, fed at the bumps, worst inside the east partitions (sign-off): **missed**. Sum (0.489 + 2.69)% x 1.25 = 3.97%: **missed** | r20, 241194e; r18, 89819e4 |
-| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r19, d68ae12 (make check-floorplan) |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.441 + 1.04)% x 1.25 = 1.85% | r24, 3da8a8f; r25, 3da8a8f |
+| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r23, 3da8a8f (make check-floorplan) |
 | Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
-| Router violations | 0 | 0 | 0 | r19, d68ae12 |
-| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | DRC passed in the 792 of 3,960 windows that the deck ran on; LVS: run r21 | r20, 241194e; r18, 89819e4 |
-| Global route overflow | none | 42 edges over the 25% reserve, none over all tracks | 1,844 over the reserve, none over all tracks | r19, d68ae12 |
+| Router violations | 0 | 0 | 0 | r23, 3da8a8f |
+| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | Both passed, DRC in the 792 of 3,960 windows that the deck ran on | r24, 3da8a8f; r25, 3da8a8f |
+| Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
 | Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,256 after synthesis, 84,990 routed | 97,901 after synthesis, 173,564 routed; 683,504 in all | r04, r07 |
@@ -45,42 +45,53 @@ east end beside the bank pins.
 
 ## Status
 
-The partition is signed off; the top is not. Both levels are routed at
-full size with no router violation and have GDS, on the layouts that
-commit d68ae12 builds (run r19, build B).
+The partition is signed off. The top meets every target that its sign-off
+checks have measured, but for the port buffer rule, which is held open
+under a `tool:` row, and its whole sign-off run has not reached a verdict.
+Both levels are routed at full size with no router violation and have GDS,
+on the layouts that commit 3da8a8f builds (run r23).
 
-- Partition: the whole run r20 (commit 241194e) is **SIGNOFF PASS**, every
-  mode at SS and FF: setup +27.6 ps, hold +9.4 ps, IR 0.489% on VDD and
-  0.449% on VSS against the 0.6% share, power 99.53 mW.
-- Top: the whole run r21 on the same layouts started at commit 241194e.
-  By the time of this README it had passed lock, size, design, structure,
-  equiv, bench, coverage, rtl, gatesim, mutants, grid, parasitics, macros,
-  corners, placement, crossings and DRC, and held open what
-  `signoff/pending` lists: setup at SS 14.8 ps short on 936 of 93,039
-  endpoints (bank return inputs behind hold buffers, and core inputs wired
-  straight to the partitions), and the port buffer rule on the 8,784 core
-  ports, whose row carries a `tool:` reason (below); hold is met in every
-  mode. Power, IR, LVS, routing, the timing audits (exceptions, clocks,
-  constrained, sdc) and levels had not reported: the audits trace every
-  one of the top's 11,986 ports, before and after the exceptions, and had
-  done 5,487 of the first pass two hours in, so the top's whole run needs
-  longer than one working session (run r21's record).
-- Flat timing of both levels (`make flat-timing`, run r19, build B): setup
-  16.8 ps short at SS on clock gate enables in the return crossbar, hold
-  met at FF (+9.0 ps), skew within an edge 101.7 ps.
+- Partition: the whole run r24 (commit 3da8a8f) is **SIGNOFF PASS**, every
+  mode at SS and FF: setup +31.1 ps, hold +9.0 ps, IR 0.441% on VDD and
+  0.424% on VSS against the 0.6% share, power 99.32 mW.
+- Top: run r25 on the same layouts ran every check but the timing audits
+  and the function checks on the RTL, in parts, as run r11 did. Lock,
+  size, design, structure, equiv, rtl, gatesim, grid, parasitics, macros,
+  corners, placement, crossings, power, DRC and levels pass. Setup passes
+  in every mode at SS and FF (+6.2 ps at SS, on core inputs into the
+  partitions) and so does hold (+4.2 ps at FF). IR is 1.04% on VDD and
+  0.99% on VSS against the 1.8% share. The port buffer rule fails on the
+  8,784 core ports, as before, under its `tool:` row (below). The router's rule check
+  (routing) was still running when this README was written (run r25's
+  record).
+- The top's whole run has not reached a verdict. Its timing audits, which
+  the clocks, sdc, constrained and exceptions checks need, trace each of
+  the top's 11,986 ports twice, at about 2.7 s an input, so each mode's
+  audit takes about six hours, and the command's memory estimate lets two
+  run at once: about twelve hours after the timing sessions, more than a
+  working session (run r23). CI's early sign-off run passes sdc,
+  constrained and exceptions on the placed top in every mode. Bench,
+  coverage and mutants passed at the top in run r21 on the same RTL.
+- Flat timing of both levels (`make flat-timing`, run r23, commit
+  3da8a8f) passes in every mode at SS and FF: setup +8.8 ps at SS, hold
+  +6.7 ps at FF, insertion 490 to 610 ps and skew within an edge 108.0 ps
+  at SS.
 - The project's own checks on the same layouts: scan shift through the
   partition's 4 chains and all 28 chains, the four-state reset
   simulation, BIST on the netlist (clean, and a stuck bit flagged at its
   macro and address), the floorplan and scan check, the routing check and
-  the core port buffer check all pass. The layout figures script needs the
-  top's sign-off report, which run r21 writes at its end.
-- CI (`.ci/run` with an empty HOME, on a clean clone of commit d897ea8)
-  passed in 44 minutes beside run r21; the later commits change records,
-  the README, `signoff/pending`, the review table and the picture.
-- IR at the top: 2.69% on VDD and 2.56% on VSS against 1.8% in run r18,
-  with the worst points inside the east partitions; the project's own
-  estimate on the same bumps read 0.97% and 1.06%, and the difference is
-  not explained yet.
+  the core port buffer check all pass. The layout figures script
+  reads the top's IR from a sign-off report, which run r25 writes at its
+  end (see `signoff/pending`).
+- CI (`.ci/run` with an empty HOME, on a clean clone of commit cbfcc8a)
+  passed in 40 minutes; the later commits change records, the README,
+  `signoff/pending`, the sign-off configuration's partition power, the
+  review table and the picture.
+- The top's IR was 2.69% in run r18, and again on the layouts of run r21
+  (run r23), because the IR check draws a
+  hardened block's current at one point for each supply pin shape, and the
+  partition's abstract gave each M6 strap as one shape. The abstract now
+  cuts the straps into 10.8 um pieces (run r23).
 
 The sign-off command's port buffer rule can't serve the top's core ports:
 the floorplan has the partitions abut the die edge, so the top wires each
@@ -100,7 +111,7 @@ Closed:
 - Floorplan, power grid, placement-ordered scan with lockup latches,
   clock trees, routing with a timing ECO stage, GDS at both levels, the
   partition's views, and equivalence of the routed netlists with the RTL.
-- The partition's sign-off (run r20).
+- The partition's sign-off (run r24).
 
 RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
 commit 213f09b (the request issue register); an assertion change made in
