@@ -50,7 +50,14 @@ What it decided:
 - The IR drop is 1.04% on VDD (7.25 mV) and 0.99% on VSS (6.92 mV) against
   the top's 1.8%, with the worst points among the top's own cells, with
   the partitions at 98.8 mW each as the configuration then gave them (run
-  r24 read 99.32 mW). The ``pfe_top:ir`` row goes.
+  r24 read 99.32 mW). A part of its own with the configuration at
+  99.3 mW (``--only power,ir``) read 1.0356% and 0.98871% (687.37 mW in
+  all). The ``pfe_top:ir`` row goes.
+- ``make check-layout-figures``, given that part's report, passes all ten
+  figures: SLVT 18.8% of the whole engine, channels 10.37 um, chains 1.1%
+  apart, scan wiring 3.60% and 3.14%, insertion 610.2 ps, skew 108.0 ps,
+  port registers within 14.3 and 15.3 ps, and the IR sum
+  (0.44 + 1.04)% x 1.25 = 1.85%. The ``layout_figures:ir_sum`` row goes.
 - The port buffer rule, tried again with the command unchanged, fails as
   in run r18; its ``tool:`` row stays, and ``make check-port-buffers``
   passes on these netlists.

@@ -29,12 +29,12 @@ east end beside the bank pins.
 | Clock insertion through both levels | at most 650 ps | 158 to 221 ps (SS, the flow's final report) | 490 to 610 ps (SS), flat | r23, 3da8a8f |
 | Clock skew through both levels | at most 120 ps | 34.2 ps (sign-off) | 108.0 ps within an edge (SS), flat | r24, 3da8a8f; r23, 3da8a8f |
 | Port registers near the mean arrival (DR-14) | within 30 ps | 16.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 14.3 ps from the top's mean, flat | r24, 3da8a8f; r23, 3da8a8f |
-| SLVT share | at most 35% of cells | 11.5% | 11.2% (11.4% of the whole engine) | r09, e1dcaa4 |
+| SLVT share | at most 35% of cells | | 18.8% of the whole engine | r23, 3da8a8f (make check-layout-figures) |
 | Utilization | 62% in partitions | 61% routed, 58.5% placed | 69% of the spine rows | r23, 3da8a8f |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.441 + 1.04)% x 1.25 = 1.85% | r24, 3da8a8f; r25, 3da8a8f |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.44 + 1.04)% x 1.25 = 1.85% (make check-layout-figures) | r24, 3da8a8f; r25, 3da8a8f |
 | Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r23, 3da8a8f (make check-floorplan) |
-| Scan wiring | under 4% of routed signal wiring | 3.70% routed | 3.36% routed | r09, e1dcaa4 |
+| Scan wiring | under 4% of routed signal wiring | 3.60% routed | 3.14% routed | r23, 3da8a8f (make check-layout-figures) |
 | Router violations | 0 | 0 | 0 | r23, 3da8a8f |
 | DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | Both passed, DRC in the 792 of 3,960 windows that the deck ran on | r24, 3da8a8f; r25, 3da8a8f |
 | Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
@@ -60,7 +60,8 @@ on the layouts that commit 3da8a8f builds (run r23).
   corners, placement, crossings, power, DRC and levels pass. Setup passes
   in every mode at SS and FF (+6.2 ps at SS, on core inputs into the
   partitions) and so does hold (+4.2 ps at FF). IR is 1.04% on VDD and
-  0.99% on VSS against the 1.8% share. The port buffer rule fails on the
+  0.99% on VSS against the 1.8% share, with the partitions at run r24's
+  99.3 mW. The port buffer rule fails on the
   8,784 core ports, as before, under its `tool:` row (below). The router's rule check
   (routing) was still running when this README was written (run r25's
   record).
@@ -80,9 +81,10 @@ on the layouts that commit 3da8a8f builds (run r23).
   partition's 4 chains and all 28 chains, the four-state reset
   simulation, BIST on the netlist (clean, and a stuck bit flagged at its
   macro and address), the floorplan and scan check, the routing check and
-  the core port buffer check all pass. The layout figures script
-  reads the top's IR from a sign-off report, which run r25 writes at its
-  end (see `signoff/pending`).
+  the core port buffer check all pass. So does the layout figures
+  script (SLVT share, channels, scan balance and wiring, insertion, skew,
+  port registers and the IR sum of 1.85%), on the report of run r25's
+  power and IR part.
 - CI (`.ci/run` with an empty HOME, on a clean clone of commit cbfcc8a)
   passed in 40 minutes; the later commits change records, the README,
   `signoff/pending`, the sign-off configuration's partition power, the
