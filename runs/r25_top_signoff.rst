@@ -63,9 +63,11 @@ What it decided:
   passes on these netlists.
 
 Not reported when the records were written: routing. The router's rule
-check works in strips, one at a time; its first pass at 17 um tiles had
-found 75, 19, 4, 12, 0 and 3 markers in its first six strips by 02:22,
-on a layout where the flow's router reports none, and each marker is then
-checked again at two other tile sizes to drop those that only a tile's
-edge makes. The run was still in that check when the records were
-written.
+check works in strips, one at a time. Its first pass, at 17 um tiles, found
+355 markers in 13 strips (75, 19, 4, 12, 0, 3, 1, 52, 76, 15, 17, 47 and
+34, west to east), on a layout where the flow's router reports none. The
+command keeps only a marker that shows again at 21.3 and 13.1 um tiles,
+since a tile's edge makes false ones; the second pass had read 14, 11, 5
+and 0 markers in its first four strips at 03:20, and the third had not
+started. The run was stopped at the end of the session with the check
+unfinished.

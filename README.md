@@ -63,8 +63,10 @@ on the layouts that commit 3da8a8f builds (run r23).
   0.99% on VSS against the 1.8% share, with the partitions at run r24's
   99.3 mW. The port buffer rule fails on the
   8,784 core ports, as before, under its `tool:` row (below). The router's rule check
-  (routing) was still running when this README was written (run r25's
-  record).
+  (routing) did not finish: its first pass at 17 um tiles found 355
+  markers where the flow's router reports none, and the passes that drop
+  the false ones at tile edges were still running when the session ended
+  (run r25's record).
 - The top's whole run has not reached a verdict. Its timing audits, which
   the clocks, sdc, constrained and exceptions checks need, trace each of
   the top's 11,986 ports twice, at about 2.7 s an input, so each mode's
