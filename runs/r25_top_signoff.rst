@@ -69,5 +69,4 @@ check works in strips, one at a time. Its first pass, at 17 um tiles, found
 command keeps only a marker that shows again at 21.3 and 13.1 um tiles,
 since a tile's edge makes false ones; the second pass had read 14, 11, 5
 and 0 markers in its first four strips at 03:20, and the third had not
-started. The run was stopped at the end of the session with the check
-unfinished.
+started. The check was still running when the records were written.
