@@ -93,6 +93,7 @@ an output. The top has 4,148 inputs and 7,836 outputs, and each audit
 traces them twice, so each mode's audit takes about six hours, and the
 command's memory estimate for the 338 MB database lets two such sessions
 run at once. Audits of four modes therefore need about twelve hours after
-the timing sessions, more than a working session. The checks that need
+the timing sessions, more than the eight hours in which a run here
+must end. The checks that need
 the audits (clocks, sdc, constrained and exceptions) stay to a whole run
 of the top, and the rest run as in run r11.

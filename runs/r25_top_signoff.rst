@@ -1,7 +1,7 @@
 r25: the top's sign-off in parts on the layouts of commit 3da8a8f
 =================================================================
 
-The top's whole run cannot reach a verdict within a working session
+The top's whole run cannot reach a verdict within eight hours
 (run r23), so its checks ran in parts, as in run r11, on the layouts that
 run r23 built and run r24 signed off at the partition level. Every part
 read the same final DEF (sha256 59c91124...), netlists and GDS.

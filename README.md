@@ -65,14 +65,14 @@ on the layouts that commit 3da8a8f builds (run r23).
   8,784 core ports, as before, under its `tool:` row (below). The router's rule check
   (routing) did not finish: its first pass at 17 um tiles found 355
   markers where the flow's router reports none, and the passes that drop
-  the false ones at tile edges were still running when the session ended
+  the false ones at tile edges were still running when this README was written
   (run r25's record).
 - The top's whole run has not reached a verdict. Its timing audits, which
   the clocks, sdc, constrained and exceptions checks need, trace each of
   the top's 11,986 ports twice, at about 2.7 s an input, so each mode's
   audit takes about six hours, and the command's memory estimate lets two
-  run at once: about twelve hours after the timing sessions, more than a
-  working session (run r23). CI's early sign-off run passes sdc,
+  run at once: about twelve hours after the timing sessions, more than the eight hours
+  in which a run here must end (run r23). CI's early sign-off run passes sdc,
   constrained and exceptions on the placed top in every mode. Bench,
   coverage and mutants passed at the top in run r21 on the same RTL.
 - Flat timing of both levels (`make flat-timing`, run r23, commit
