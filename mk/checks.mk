@@ -113,11 +113,12 @@ for mode in $(8); do \
       FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) \
       FLAT_SDC=$(subst MODE,$$mode,$(9)) FLOW_HOME=$(FLOW_HOME) \
       $(LAYOUT) scripts/checks/flat_timing.tcl > $(1)/$${mode}_$$corner.log 2>&1; code=$$?; \
-    grep "^flat timing: .*\(WNS\|FAIL\|pass\)" $(1)/$${mode}_$$corner.log \
+    grep "^flat timing: .*\(WNS\|FAIL\|pass\|slew\|check_setup\)" $(1)/$${mode}_$$corner.log \
       || { tail -5 $(1)/$${mode}_$$corner.log; echo "flat timing: no result"; code=1; }; \
     if [ $$code -ne 0 ]; then \
       if grep -q "^flat_timing:$(2):$$mode/$$corner[[:space:]]" $(FLAT_PENDING) 2>/dev/null \
-        && grep -q "^flat timing: .*WNS" $(1)/$${mode}_$$corner.log; then \
+        && grep -q "^flat timing: .*WNS" $(1)/$${mode}_$$corner.log \
+        && ! grep -q "^flat timing: FAIL, $$mode at $$corner:" $(1)/$${mode}_$$corner.log; then \
         echo "flat timing: $$mode at $$corner misses, listed as flat_timing:$(2):$$mode/$$corner"; listed=$$((listed + 1)); \
       else failed=$$((failed + 1)); fi; \
     fi; \
@@ -190,12 +191,15 @@ check-layout-figures-case:
 	  --top-report $(FIGURES_CASE)/top_report.json,FAIL (SLVT share|plain channels|scan chain balance|scan wiring share|clock insertion|clock skew|port registers, top|IR sum),8)
 
 FLAT_CASE := $(CHECKS_CASES)/flat
+FLAT_CASE_MODES ?= case
 flat-timing-case:
 	$(call expect_failure,flat,$(MAKE) --no-print-directory flat-timing-case-run,FAIL. case at SS has setup WNS -,1)
+	$(call expect_failure,flat_slew,$(MAKE) --no-print-directory flat-timing-case-run FLAT_CASE_MODES=slew,FAIL. slew at (SS|FF): clock pin slew,2)
+	$(call expect_failure,flat_unbounded,$(MAKE) --no-print-directory flat-timing-case-run FLAT_CASE_MODES=unbounded,FAIL. unbounded at (SS|FF): check_setup: There (is|are) [0-9]+ input ports? missing set_input_delay. data_in,2)
 
 .PHONY: flat-timing-case-run
 flat-timing-case-run:
-	$(call flat_run,$(CHECKS_DIR)/cases/flat,flat_top,flat_part,$(FLAT_CASE)/flat_top.v,$(FLAT_CASE)/flat_top.spef,$(FLAT_CASE)/flat_part.v,$(FLAT_CASE)/flat_part.spef,case,$(FLAT_CASE)/flat_MODE.sdc)
+	$(call flat_run,$(CHECKS_DIR)/cases/flat,flat_top,flat_part,$(FLAT_CASE)/flat_top.v,$(FLAT_CASE)/flat_top.spef,$(FLAT_CASE)/flat_part.v,$(FLAT_CASE)/flat_part.spef,$(FLAT_CASE_MODES),$(FLAT_CASE)/flat_MODE.sdc)
 
 # The good netlists must pass, so that each failure belongs to the bad one
 PORT_BUFFERS_CASE := $(CHECKS_CASES)/port_buffers

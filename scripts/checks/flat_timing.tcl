@@ -230,9 +230,96 @@ foreach clock_object [all_clocks] {
 }
 close $ports_file
 
-# Judge the slack
+# The sign-off command's clocks and constrained checks have no verdict at
+# the top (signoff/pending), so two of their parts are judged here on the
+# whole engine. First, the slew at every register's clock pin, against the
+# bar that sign-off holds at the typical corner; the slow corner's slews
+# are the larger, so this is the stricter reading there.
+set clock_slew_max 60.0
+set other_failures 0
+set worst_slew -1.0
+set worst_slew_pin ""
+set clock_pins 0
+set over_slew 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  incr clock_pins
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $clock_slew_max} {
+    incr over_slew
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin [get_full_name $pin]
+  }
+}
+if {$clock_pins == 0} {
+  puts "flat timing: FAIL, $mode at $corner: no register clock pin found"
+  incr other_failures
+} elseif {$over_slew > 0} {
+  puts [format "flat timing: FAIL, %s at %s: clock pin slew %.2f ps at %s, over %.0f ps at %d of %d pins" \
+    $mode $corner $worst_slew $worst_slew_pin $clock_slew_max $over_slew $clock_pins]
+  incr other_failures
+} else {
+  puts [format "flat timing: %s %s clock pin slew at most %.2f ps (%s), %d pins, limit %.0f ps" \
+    $mode $corner $worst_slew $worst_slew_pin $clock_pins $clock_slew_max]
+}
+
+# Second, the timer's own setup check must be clean: every endpoint
+# constrained, every register clocked by one clock, no loop. An input
+# without an input delay passes only where its paths are bounded by
+# set_max_delay, as asynchronous resets are. Each warning of check_setup
+# opens with "Warning:" and lists its objects on indented lines; any
+# other line fails the check.
+with_output_to_variable setup_check {check_setup -verbose}
+set findings [dict create]
+set heading ""
+foreach line [split $setup_check \n] {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {[regexp {^Warning: (.*)$} $line -> heading]} {
+    dict set findings $heading {}
+  } elseif {[regexp {^\s+(\S.*)$} $line -> object] && $heading ne ""} {
+    dict lappend findings $heading [string trim $object]
+  } else {
+    puts "flat timing: FAIL, $mode at $corner: unread line of check_setup: $line"
+    incr other_failures
+  }
+}
+set bounded 0
+dict for {heading objects} $findings {
+  if {[string match "*input port* missing set_input_delay*" $heading] && [llength $objects] > 0} {
+    set left {}
+    foreach name $objects {
+      set ends [sta::find_timing_paths -path_delay max -from [get_ports $name]]
+      set unbounded [expr {[llength $ends] == 0}]
+      foreach end $ends {
+        if {![$end is_path_delay]} {
+          set unbounded 1
+        }
+      }
+      if {$unbounded} {
+        lappend left $name
+      } else {
+        incr bounded
+      }
+    }
+    set objects $left
+    if {[llength $objects] == 0} {
+      continue
+    }
+  }
+  puts "flat timing: FAIL, $mode at $corner: check_setup: $heading [join [lrange $objects 0 4] {, }]"
+  incr other_failures
+}
+puts "flat timing: $mode $corner check_setup: [dict size $findings] warnings, $bounded inputs bounded by set_max_delay alone"
+
+# Judge the slack, then the rest
 if {$setup_wns < 0 || $hold_wns < 0} {
   puts "flat timing: FAIL, $mode at $corner has setup WNS $setup_wns and hold WNS $hold_wns ps"
+  exit 1
+}
+if {$other_failures > 0} {
   exit 1
 }
 puts "flat timing: pass $mode at $corner"
