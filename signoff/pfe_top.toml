@@ -3,8 +3,9 @@
 include = ["signoff/pfe_top.limits.toml", "signoff/pfe_top.bumps.toml"]
 design = "designs/pfe_top.json"
 
-# The top is read flat with its six partitions, about 680,000 instances:
-# every tool gets four times its usual time
+# The top's database holds about 688,000 instances, 517,000 of them
+# decap, filler and tap cells, and its timing keeps about 18 million path
+# arrivals: every tool gets four times its usual time
 patience = 4
 
 [files]
