@@ -19,6 +19,7 @@ ci-quick: designs-check
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-route-check
 	$(MAKE) check-port-buffers-case
+	$(MAKE) flat-timing-case
 
 # Lock, design, bench and mutants at both levels. The partition is tested
 # where it stands, by the top's bench.

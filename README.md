@@ -29,7 +29,7 @@ east end beside the bank pins.
 | Clock insertion through both levels | at most 650 ps | 158 to 221 ps (SS, the flow's final report) | 490 to 610 ps (SS), flat | r23, 3da8a8f |
 | Clock skew through both levels | at most 120 ps | 34.2 ps (sign-off) | 108.0 ps within an edge (SS), flat | r24, 3da8a8f; r23, 3da8a8f |
 | Port registers near the mean arrival (DR-14) | within 30 ps | 16.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 14.3 ps from the top's mean, flat | r24, 3da8a8f; r23, 3da8a8f |
-| SLVT share | at most 35% of cells | | 18.8% of the whole engine | r23, 3da8a8f (make check-layout-figures) |
+| SLVT share | at most 35% of cells | 21.8% of each partition's cells | 18.8% of the whole engine; the top's own cells 10.5% | r23, 3da8a8f (make check-layout-figures); r26 |
 | Utilization | 62% in partitions | 61% routed, 58.5% placed | 69% of the spine rows | r23, 3da8a8f |
 | Plain channels at the top | at most 12 um | | 10.37 um | r09 |
 | Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.44 + 1.04)% x 1.25 = 1.85% (make check-layout-figures) | r24, 3da8a8f; r25, 3da8a8f |
@@ -40,14 +40,17 @@ east end beside the bank pins.
 | Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
-| Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,256 after synthesis, 84,990 routed | 97,901 after synthesis, 173,564 routed; 683,504 in all | r04, r07 |
+| Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,106 after synthesis, 78,504 routed | 98,653 after synthesis, 171,201 routed; 642,225 in all | r26, 3da8a8f (cells without taps, fill and decaps) |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches, both levels together | | make coverage-check, d3ab9e3 |
 
 ## Status
 
-The partition is signed off. The top meets every target that its sign-off
-checks have measured, but for the port buffer rule, which is held open
-under a `tool:` row, and its whole sign-off run has not reached a verdict.
+The partition is signed off. The top is not: its whole sign-off run
+cannot end within the eight hours that a run may take here, and the
+checks that wait on its timing audit (clocks, sdc, constrained and
+exceptions) are open under `tool:` rows, as is the port buffer rule. The
+top meets every target that its sign-off checks have measured, and the
+stand-ins named in those rows pass.
 Both levels are routed at full size with no router violation and have GDS,
 on the layouts that commit 3da8a8f builds (run r23).
 
@@ -67,18 +70,27 @@ on the layouts that commit 3da8a8f builds (run r23).
   markers where the flow's router reports none, and the passes that drop
   the false ones at tile edges were still running when this README was written
   (run r25's record).
-- The top's whole run has not reached a verdict. Its timing audits, which
-  the clocks, sdc, constrained and exceptions checks need, trace each of
-  the top's 11,986 ports twice, at about 2.7 s an input, so each mode's
-  audit takes about six hours, and the command's memory estimate lets two
-  run at once: about twelve hours after the timing sessions, more than the eight hours
-  in which a run here must end (run r23). CI's early sign-off run passes sdc,
-  constrained and exceptions on the placed top in every mode. Bench,
-  coverage and mutants passed at the top in run r21 on the same RTL.
+- The top's whole run has no verdict. Its timing audit, which the
+  clocks, sdc, constrained and exceptions checks wait on, searches from
+  each of the top's 4,148 inputs alone, twice a mode, and each search
+  takes 2.7 to 5.3 s: the top's timing holds 18.1 million path arrivals
+  against the partition's 2.6 million (0.47 s a search). Each mode's
+  audit takes six hours or more, and two run at once by the command's
+  memory estimate, so the four modes need twelve hours or more after the
+  timing sessions (runs r23 and r26). The four checks are open under
+  `tool:` rows, and what stands in passes: the command's early run on the
+  routed top (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, run
+  r26), flat timing's clock pin slew (at most 59.86 ps at SS against 60)
+  and `check_setup` in every mode, and the layout figures' port
+  registers. Bench, coverage and mutants passed at the top in run r21 on
+  the same RTL.
 - Flat timing of both levels (`make flat-timing`, run r23, commit
   3da8a8f) passes in every mode at SS and FF: setup +8.8 ps at SS, hold
   +6.7 ps at FF, insertion 490 to 610 ps and skew within an edge 108.0 ps
-  at SS.
+  at SS. With the clock pin slew and `check_setup` added (run r26, same
+  layouts), it still passes every session: slew at most 59.86 ps at SS and
+  44.20 ps at FF, `check_setup` clean but for rst_n and trst_n, which
+  set_max_delay bounds.
 - The project's own checks on the same layouts: scan shift through the
   partition's 4 chains and all 28 chains, the four-state reset
   simulation, BIST on the netlist (clean, and a stuck bit flagged at its
