@@ -80,3 +80,7 @@ Each run that decided something has a short record beside it.
    * - ``r25_top_signoff.rst``
      - The top's sign-off in parts on the same layouts: slack, IR, DRC, LVS
        and levels pass; the port buffer rule stays under its tool row
+   * - ``r26_top_audit_and_routing.rst``
+     - Why the top's audit outlasts a run (18.1 million path arrivals, a
+       search of seconds from each input), the four audit checks under
+       tool rows with their stand-ins, and the top's routing rule check

@@ -66,10 +66,10 @@ on the layouts that commit 3da8a8f builds (run r23).
   0.99% on VSS against the 1.8% share, with the partitions at run r24's
   99.3 mW. The port buffer rule fails on the
   8,784 core ports, as before, under its `tool:` row (below). The router's rule check
-  (routing) did not finish: its first pass at 17 um tiles found 355
-  markers where the flow's router reports none, and the passes that drop
-  the false ones at tile edges were still running when this README was written
-  (run r25's record).
+  (routing) ran again on its own in run r26: its first pass at 17 um
+  tiles found the same 355 markers as in run r25, where the flow's router
+  reports none, and the passes that drop the false ones at tile edges were
+  still running when this README was written (run r26's record).
 - The top's whole run has no verdict. Its timing audit, which the
   clocks, sdc, constrained and exceptions checks wait on, searches from
   each of the top's 4,148 inputs alone, twice a mode, and each search
@@ -99,10 +99,9 @@ on the layouts that commit 3da8a8f builds (run r23).
   script (SLVT share, channels, scan balance and wiring, insertion, skew,
   port registers and the IR sum of 1.85%), on the report of run r25's
   power and IR part.
-- CI (`.ci/run` with an empty HOME, on a clean clone of commit cbfcc8a)
-  passed in 40 minutes; the later commits change records, the README,
-  `signoff/pending`, the sign-off configuration's partition power, the
-  review table and the picture.
+- CI (`.ci/run` with an empty HOME, on a clean clone of commit ae80aa2)
+  passed in 39 minutes, with the flat timing cases and the new flat
+  timing parts; the later commits change records and the README.
 - The top's IR was 2.69% in run r18, and again on the layouts of run r21
   (run r23), because the IR check draws a
   hardened block's current at one point for each supply pin shape, and the
