@@ -83,4 +83,5 @@ Each run that decided something has a short record beside it.
    * - ``r26_top_audit_and_routing.rst``
      - Why the top's audit outlasts a run (18.1 million path arrivals, a
        search of seconds from each input), the four audit checks under
-       tool rows with their stand-ins, and the top's routing rule check
+       tool rows with their stand-ins, and the top's routing rule check,
+       which passes

@@ -36,7 +36,8 @@ memory estimate, twelve or more: more than the eight hours that a run may take
 here.
 
 Where the top's arrivals sit was read from a sample of every 25th pin
-(26,008 pins, ``report_tag_arrivals`` on each, with the same session):
+(26,008 pins, ``report_tag_arrivals`` on each, in a session of the same
+kind):
 
 .. code-block:: text
 
@@ -115,13 +116,37 @@ The top's routing rule check
 ----------------------------
 
 ``signoff run signoff/pfe_top.toml -j 2 --only routing`` on the same
-layouts, alone but for the parts above and CI. Its first pass, at 17 um
-tiles, found the same 355 markers in 13 strips as in run r25 (75, 19, 4,
-12, 0, 3, 1, 52, 76, 15, 17, 47 and 34, west to east), where the flow's
-router reports none; the command keeps a marker only where the passes at
-21.3 and 13.1 um tiles find it again. The second pass read 14 markers in
-its first strip, as in run r25. The check was still running when this
-record was written.
+layouts, started before the other parts of this run, passes:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 16219 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=2.3279e+06
+
+   inside            0 signal nets have a wire or pin wholly outside the die
+   opens             0 of 183645 signal nets open
+   rules             0 violations
+   shorts            0 shorts
+   top_layer         0 nets above M7
+   top_supply_layer  0 nets above M9
+
+The check works in strips, one at a time, and each strip starts a session
+that reads the whole database again (687,965 instances, 516,764 of them
+decap, filler and tap cells): 8 to 11 minutes a strip, 13 strips a pass,
+4.5 hours in all. Its first pass at 17 um tiles and its second at
+21.3 um found these markers a strip, west to east:
+
+.. code-block:: text
+
+   17 um tiles     75 19  4 12  0  3  1 52 76 15 17 47 34   355   (as in run r25)
+   21.3 um tiles   14 11  5  0  0  0  5 16  9 11 28 46 20   165
+
+and it reports none (rules: 0 violations); the command leaves out the
+false markers that a tile's edge makes. Each of the 520 lies within
+0.06 um of its own pass's tile edge or of a line 2 um inside one, and no
+marker of the second pass overlaps one of the first. The flow's router
+reports no violation on this layout either (run r23).
 
 The port buffer row
 -------------------

@@ -39,4 +39,4 @@ r23,3da8a8f,pfe_cluster,final,28.48,0,9.18,0,0,,61106,the flow's own report: cor
 r23,3da8a8f,pfe_top,final,8.76,0,6.65,0,0,,98653,flat timing: crossbar region at 0.45; 14093 ECO hold buffers; 801 edges over the reserve; the flow's own one-corner report +5.57 ps at SS and +4.47 ps hold at FF
 r24,3da8a8f,pfe_cluster,signoff,31.14,0,8.98,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.441% VDD 0.424% VSS; power 99.32 mW
 r25,3da8a8f,pfe_top,signoff,6.2,0,4.2,0,,,98653,sign-off in parts: slack IR DRC LVS levels pass; port buffers open under a tool row; routing rule check not reported at the record
-r26,3da8a8f,pfe_top,signoff,,,,,,,98653,audit probe: 18.1 million path arrivals and 2.7 to 5.3 s a search from an input; early run on the routed top passes sdc constrained exceptions; flat timing slew 59.86 ps at SS and check_setup clean; routing rule check first pass 355 markers
+r26,3da8a8f,pfe_top,signoff,,,,,,,98653,audit probe: 18.1 million path arrivals and 2.7 to 5.3 s a search from an input; early run on the routed top passes sdc constrained exceptions; flat timing slew 59.86 ps at SS and check_setup clean; routing rule check passes

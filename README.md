@@ -35,7 +35,7 @@ east end beside the bank pins.
 | Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.44 + 1.04)% x 1.25 = 1.85% (make check-layout-figures) | r24, 3da8a8f; r25, 3da8a8f |
 | Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r23, 3da8a8f (make check-floorplan) |
 | Scan wiring | under 4% of routed signal wiring | 3.60% routed | 3.14% routed | r23, 3da8a8f (make check-layout-figures) |
-| Router violations | 0 | 0 | 0 | r23, 3da8a8f |
+| Router violations | 0 | 0 | 0; the sign-off routing check passes | r23, 3da8a8f; r26 |
 | DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | Both passed, DRC in the 792 of 3,960 windows that the deck ran on | r24, 3da8a8f; r25, 3da8a8f |
 | Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
@@ -66,10 +66,9 @@ on the layouts that commit 3da8a8f builds (run r23).
   0.99% on VSS against the 1.8% share, with the partitions at run r24's
   99.3 mW. The port buffer rule fails on the
   8,784 core ports, as before, under its `tool:` row (below). The router's rule check
-  (routing) ran again on its own in run r26: its first pass at 17 um
-  tiles found the same 355 markers as in run r25, where the flow's router
-  reports none, and the passes that drop the false ones at tile edges were
-  still running when this README was written (run r26's record).
+  (routing) passes, run on its own in run r26 (4.5 hours): no violation,
+  open, short or net outside the die. The 520 markers of its first two
+  passes, at 17 and 21.3 um tiles, all sat at their tiles' edges.
 - The top's whole run has no verdict. Its timing audit, which the
   clocks, sdc, constrained and exceptions checks wait on, searches from
   each of the top's 4,148 inputs alone, twice a mode, and each search
