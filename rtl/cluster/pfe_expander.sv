@@ -566,7 +566,8 @@ module pfe_expander
 
   // Kill the run on a release of its thread. A release in the cycle of the
   // move is applied a cycle late, to keep the compare off the late move
-  // enable, and the tracker drops the one line that may leave meanwhile.
+  // enable. A line that the run passes on while it is killed is marked dead
+  // in the second stage and dropped there.
   logic run_fresh;
   logic head_released;
 
@@ -589,13 +590,14 @@ module pfe_expander
   logic [SLOTS-1:0]          next_slot_select;
   logic [ADDR_W-1:0]         next_handle;
   logic [UPPER_W-1:0]        next_upper;
+  logic                      next_dead;
   logic                      next_killed;
   logic                      next_move;
   logic                      next_load;
   logic                      cand_killed;
   logic                      cand_free;
 
-  assign next_killed = next_valid && released(release_hit, next_core_select, next_thread_select);
+  assign next_killed = next_valid && (next_dead || released(release_hit, next_core_select, next_thread_select));
   assign cand_killed = cand_valid && released(release_hit, cand_core_select, cand_thread_select);
   assign cand_free = !cand_valid || cand_done || cand_killed;
   assign next_move = next_valid && !next_killed && cand_free;
@@ -658,6 +660,7 @@ module pfe_expander
   );
 
   always_ff @(posedge next_gated_clk) begin
+    next_dead <= run_killed;
     next_core <= run_core;
     next_core_select <= run_core_select;
     next_thread <= run_thread;
