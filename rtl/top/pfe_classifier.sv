@@ -61,13 +61,37 @@ module pfe_classifier
     write_word <= rule_wdata;
   end
 
+  // Write a rule's class a cycle after the rest of its CTRL word. The group
+  // stage reads the class a cycle after the match stage reads the other
+  // fields, so a header always pairs a rule's match and class from one table.
+  logic               class_strobe;
+  logic [5:0]         class_rule;
+  logic [CLASS_W-1:0] class_word;
+  logic [CLASS_W-1:0] class_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_strobe <= 1'b0;
+    end else begin
+      class_strobe <= write_strobe && write_addr[1:0] == FIELD_CTRL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    class_rule <= write_addr[7:2];
+    class_word <= write_word[13:8];
+  end
+
   // Rule table, one gated clock per field
   // Reset loads zero through the write path, so every field gate opens in reset.
   assign write_data = rst_n ? write_word : '0;
+  assign class_data = rst_n ? class_word : '0;
 
   for (genvar rule = 0; rule < RULES; rule++) begin : g_rule
     logic [3:0] field_enable;
     logic [3:0] field_clk;
+    logic       class_enable;
+    logic       class_clk;
 
     for (genvar field = 0; field < 4; field++) begin : g_field
       assign field_enable[field] = !rst_n
@@ -80,6 +104,15 @@ module pfe_classifier
         .gated_clk (field_clk[field])
       );
     end
+
+    assign class_enable = !rst_n || (class_strobe && class_rule == 6'(rule));
+
+    pfe_clock_gate u_class_gate (
+      .clk       (clk),
+      .enable    (class_enable),
+      .scan_en   (scan_en),
+      .gated_clk (class_clk)
+    );
 
     logic [31:0]        stored_value_lo;
     logic [7:0]         stored_value_hi;
@@ -102,8 +135,11 @@ module pfe_classifier
 
     always_ff @(posedge field_clk[FIELD_CTRL]) begin
       stored_mask_hi <= write_data[7:0];
-      stored_class <= write_data[13:8];
       stored_valid <= write_data[31];
+    end
+
+    always_ff @(posedge class_clk) begin
+      stored_class <= class_data;
     end
 
     assign value_lo[rule] = stored_value_lo;
