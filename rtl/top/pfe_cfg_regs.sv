@@ -184,7 +184,7 @@ module pfe_cfg_regs
             access_addr <= request_addr;
             access_word <= 64'(1) << request_addr[7:2];
             access_write <= request_write;
-            access_ignored <= request_write && test_mode;
+            access_ignored <= test_mode && (request_write || request_addr[11]);
             access_wdata <= request_wdata;
             abandoned <= 1'b0;
             state <= ACCESS;

@@ -40,6 +40,7 @@ module ctrl_tb;
   logic hclk = 1'b0;
   logic tck = 1'b0;
   logic rst_sync_n = 1'b0;
+  wire  rst_n = rst_sync_n;
   logic hresetn = 1'b0;
   logic trst_n = 1'b1;
 
@@ -1079,12 +1080,13 @@ module ctrl_tb;
     $display("testmode: reads still answer");
     ahb_expect(ADDR_ID, 32'h5046_4501, "ID in test mode");
     ahb_expect(ADDR_RULE + 12'h010, 32'h0, "rule table unchanged");
-    ahb_expect(ADDR_TEMPLATE + 12'h044, part_pattern(3'd3), "template unchanged");
+    ahb_expect(ADDR_TEMPLATE + 12'h044, 32'h0, "template read gives 0 in test mode");
 
     $display("testmode: writes and starts work again after test mode");
     tap_load_ir(IR_IDCODE);
     check(!test_mode, "test_mode low after IDCODE is loaded");
     clk_cycles(4);
+    ahb_expect(ADDR_TEMPLATE + 12'h044, part_pattern(3'd3), "template unchanged after test mode");
     ahb_write(ADDR_TMPL_SEL, 32'h5);
     ahb_expect(ADDR_TMPL_SEL, 32'h5, "TMPL_SEL written after test mode");
     ahb_write(ADDR_BIST_STATUS, 32'h4);
