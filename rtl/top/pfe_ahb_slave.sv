@@ -3,6 +3,7 @@
 module pfe_ahb_slave (
   input  logic        hclk,
   input  logic        hrst_n,
+  input  logic        clk_rst_n,
 
   input  logic        ahb_hsel,
   input  logic [11:0] ahb_haddr,
@@ -46,6 +47,7 @@ module pfe_ahb_slave (
   logic        pending_write;
   logic        acknowledge_sync;
   logic        link_sync;
+  logic        clk_up;
   logic        issue;
 
   // Synchronize the answer flags
@@ -61,6 +63,15 @@ module pfe_ahb_slave (
     .rst_n    (hrst_n),
     .async_in (link_up),
     .sync_out (link_sync)
+  );
+
+  // Watch the clk reset. It is seen at once, so that an access whose answer
+  // is still on its way when the reset clears the registers is withdrawn
+  // and issued again, not completed.
+  pfe_reset_sync u_clk_reset_sync (
+    .clk         (hclk),
+    .rst_async_n (clk_rst_n),
+    .rst_sync_n  (clk_up)
   );
 
   // Sample every address phase. These registers take no reset, so that a
@@ -80,7 +91,7 @@ module pfe_ahb_slave (
 
   // Raise a request only while clk is up and its last answer has dropped
   assign issue = ((state == IDLE && phase_valid && !phase_error) || state == ISSUE)
-                 && link_sync && !acknowledge_sync;
+                 && clk_up && link_sync && !acknowledge_sync;
 
   // Transfer state
   always_ff @(posedge hclk) begin
@@ -123,15 +134,15 @@ module pfe_ahb_slave (
         end
 
         WAIT: begin
-          if (acknowledge_sync) begin
+          if (!clk_up || !link_sync) begin
+            // clk went through reset: withdraw and issue again once it is up
+            request <= 1'b0;
+            state <= ISSUE;
+          end else if (acknowledge_sync) begin
             request <= 1'b0;
             ahb_hrdata <= response_rdata;
             hreadyout_reg <= 1'b1;
             state <= IDLE;
-          end else if (!link_sync) begin
-            // clk went through reset: withdraw and issue again once it is up
-            request <= 1'b0;
-            state <= ISSUE;
           end
         end
 

@@ -4,6 +4,7 @@ module pfe_ctrl
   import pfe_pkg::*;
 (
   input  logic                    clk,
+  input  logic                    rst_n,
   input  logic                    rst_sync_n,
   input  logic                    hclk,
   input  logic                    hresetn,
@@ -100,6 +101,7 @@ module pfe_ctrl
   pfe_ahb_slave u_ahb_slave (
     .hclk           (hclk),
     .hrst_n         (hrst_n),
+    .clk_rst_n      (rst_n),
     .ahb_hsel       (ahb_hsel),
     .ahb_haddr      (ahb_haddr),
     .ahb_htrans     (ahb_htrans),

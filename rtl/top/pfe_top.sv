@@ -158,6 +158,7 @@ module pfe_top
 
   pfe_ctrl u_ctrl (
     .clk             (clk),
+    .rst_n           (rst_n),
     .rst_sync_n      (rst_sync_n),
     .hclk            (hclk),
     .hresetn         (hresetn),
