@@ -67,8 +67,8 @@ A reset of one domain clears only that domain. Its effect on the others:
   cycles of the assertion, and whatever they accepted meanwhile is dropped.
   Read data and dispatch notices that leave a partition in those cycles
   belong to transfers from before the reset, and the core must ignore them.
-  Cycles are counted in clk edges from the first edge that sees ``rst_n``
-  low, or high for the release.
+  Cycles are counted in clk edges, edge 0 being the first edge that sees
+  ``rst_n`` low, or high for the release.
   They accept again within the same 16 to 24 cycles after the release. Bank
   requests stop within 3 cycles of the assertion, and the first request
   after the reset comes after the window. An AHB transfer
@@ -118,10 +118,13 @@ Header input
      - 14
      - Packet length in bytes, 1 to 16383
 
-``hdr_ready`` is high while a thread is free and dispatch is enabled. It is
-low in reset, in the quiet window after a clk reset, while
-``CTRL.dispatch_enable`` is 0 and while BIST runs. The engine sustains one
-header per cycle while threads are free.
+``hdr_ready`` is high while dispatch is enabled and a free thread sits in a
+partition that holds a dispatch credit. It is low in reset, in the quiet
+window after a clk reset, while ``CTRL.dispatch_enable`` is 0 and while BIST
+runs. At the planned load of four-line templates the engine sustains one
+header per cycle while threads are free. Reads of slots outside the
+template take request cycles from the expanders, so they can hold the
+credits out and drop ``hdr_ready`` with threads free.
 
 Parse
 ~~~~~
@@ -192,7 +195,10 @@ partition it rotates over the six cores in the same way, with a pointer of
 its own for each partition, and takes the lowest-numbered free thread of that
 core. After reset the first pick is partition 0, core 0. Each accepted header gives exactly
 one dispatch notice, on the core port of the chosen core. Headers are
-dispatched in the order in which they were accepted.
+dispatched in the order in which they were accepted. Notices to the cores of
+one partition leave in that order. The dispatch travels east one partition
+column per cycle, so a notice to a west partition can leave before that of
+an earlier header to an east one.
 
 Core ports
 ----------
@@ -306,15 +312,17 @@ miss, so the core tells them apart by tag.
   presentation, unless ``core_rd_ready`` is held low meanwhile for one of the
   exceptions below. An accepted hit returns exactly 5 cycles after
   acceptance. A read counts as a hit only if no edit notice or release of
-  its thread was accepted since the line arrived; otherwise it may be
-  answered as a miss.
+  its thread was accepted since the line arrived and before the read was
+  accepted; otherwise it may be answered as a miss. An accepted hit keeps
+  its 5 cycles whatever follows.
 * ``core_rd_ready`` is low for at most one cycle at a time, except in reset,
   in the quiet window, while BIST runs, and while the core's four miss
   entries are all taken, where a read accepted in the previous cycle counts
   as taking one.
-* A line that a bank port returns is present in its buffer no more than 32
-  cycles later while the bank ports together return no more than the
-  planned load (128 lines in those 32 cycles).
+* A line that a bank port returns for a slot is typically present in its
+  buffer within 32 cycles at the planned load (128 lines in 32 cycles over
+  the bank ports), but this is not guaranteed, and a line that the aligner
+  rebuilds is present once all its source lines have arrived.
 * A read of a line that is not yet present (a miss) waits for the line and
   is then answered. The order among misses, and between misses and hits, is
   free. When a waiting read's line arrives, ready drops for one cycle so that
@@ -360,9 +368,9 @@ thread that are accepted after the notice wait until their lines have been
 rebuilt. Reads of the thread accepted before the notice return either the
 former or the edited bytes; the core should let them complete first.
 
-Threads at or above ``THREADS`` do not exist. Reads of them are answered at
-once with data of no defined value, and edit notices and releases for them
-are ignored.
+Threads at or above ``THREADS`` do not exist. Reads of them are answered as
+hits, 5 cycles after acceptance, with data of no defined value, and edit
+notices and releases for them are ignored.
 
 Dispatch notice and release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -376,7 +384,15 @@ Every slot of the thread is emptied, an edit in progress on it is cancelled,
 and its edit record is cleared. The thread becomes free for a new packet once
 no line of it is in flight, which may take up to the bank latency bound. A
 read of a thread between its release and its next dispatch notice returns
-data of no defined value, but always returns.
+data of no defined value, but always returns. So does a read accepted before
+or on the edge of its thread's dispatch notice, and a read accepted before a
+release and answered after it.
+
+Release only a thread that holds a packet, once for each packet, since such
+a release could free a thread that is being dispatched. Don't release a
+thread while its edit notice waits for ``core_ed_ready``, because the engine
+can't tell whose packet a notice taken after the release belongs to, and a
+notice taken just before the next dispatch edits the new packet.
 
 Bank ports
 ----------
@@ -508,7 +524,9 @@ Registers
      - STATUS
      - RO
      - 
-     - [0] idle, [1] quiet window, [2] BIST running
+     - [0] idle: no header, read, line, edit or template access
+       outstanding and every credit home, for 16 cycles, whatever
+       dispatch_enable is. [1] quiet window, [2] BIST running
    * - 0x00C
      - TMPL_SEL
      - RW
@@ -576,7 +594,10 @@ Registers
      - 
      - Range w of class c's template
 
-THREAD_EN resets to every thread below ``THREADS`` enabled. Macro *m* is
+THREAD_EN resets to every thread below ``THREADS`` enabled. A write to CTRL
+or THREAD_EN acts on every header accepted after its AHB response. Bits that
+the table does not name read 0 and ignore writes. TEMPLATE words keep all 32
+bits. Macro *m* is
 ``7p + k`` for partition *p*: k = 0 to 5 are the local buffers of cores
 ``6p + k``, and k = 6 is the template memory.
 
@@ -622,7 +643,8 @@ A write of 1 to ``BIST_CTRL[0]``, or the TAP's MBIST_CTRL instruction, starts
 March C- on all 42 macros. The start is accepted only while the engine is
 idle: dispatch disabled (``CTRL.dispatch_enable`` 0), every credit home and no
 read, line or edit outstanding. Otherwise, or while BIST is already running,
-the start is refused and sets ``refused``. Starts and configuration writes
+the start is refused and sets ``refused``. A start clears every fail flag
+and address. Starts and configuration writes
 are ignored while test mode is on: an AHB write then completes with OKAY
 and changes nothing, and template reads return 0. A run takes about 700 cycles, then
 sets ``done``, with ``pass`` when no macro failed. Each failing macro sets its
@@ -674,7 +696,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
      - MBIST_STATUS
      - 298 bits, captured at Capture-DR, bit 0 first: [0] done, [1] running,
        [2] refused, [3] pass, [45:4] fail flags, then the first failing
-       address of macro m at ``[46 + 6m +: 6]``
+       address of macro m at ``[46 + 6m +: 6]``. Capture-DR shows the status
+       of up to 10 TCK cycles earlier.
    * - 1111 and all others
      - BYPASS
      - 1 bit
@@ -707,7 +730,8 @@ ports carry no defined traffic.
 
 Chains ``4p`` to ``4p + 3`` run through partition *p*, and chains 24 to 27
 through the top. Test mode comes from the TAP's SCAN_MODE instruction, so the
-tester loads that instruction before shifting. In shift, ``clk`` and ``hclk``
+tester loads that instruction before shifting. Load and leave SCAN_MODE only
+while the engine is idle. In shift, ``clk`` and ``hclk``
 run in phase at 250 MHz. The chain definitions are delivered with the
 netlist.
 

@@ -76,8 +76,10 @@ threads. The dispatch message (core, thread, handle, length, class and the
 three offsets, 75 bits) travels east with one register stage per partition
 column.
 
-``hdr_ready`` is high while a thread is free, dispatch is enabled, BIST is not
-running and the clk domain is out of reset and out of its quiet window.
+``hdr_ready`` is high while dispatch is enabled, a free thread sits in a
+partition that holds a dispatch credit, BIST is not running and the clk
+domain is out of reset and out of its quiet window. At the planned load of
+four-line templates this gives one header per cycle while threads are free.
 
 Request crossbar
 ~~~~~~~~~~~~~~~~
@@ -344,9 +346,13 @@ Clocks and resets
      - 50 MHz
      - TAP
 
-``hclk`` and ``tck`` are asynchronous to ``clk``. Each crossing goes through
-``pfe_sync`` on a request and acknowledge handshake, and a multi-bit value
-crosses only while the handshake holds it stable.
+``hclk`` and ``tck`` are asynchronous to ``clk``. Each data crossing goes
+through ``pfe_sync`` on a request and acknowledge handshake, and a
+multi-bit value crosses only while the handshake holds it stable.
+``test_mode`` is the exception. It reaches the partitions, their clock gates
+and every macro's chip enable straight from the TAP's register on ``tck``,
+which is safe only while the engine is idle as it changes, so SCAN_MODE is
+loaded and left only then.
 
 ``rst_n`` is asserted asynchronously and released synchronously through
 ``pfe_reset_sync``. The partitions get the synchronized reset from the top.
