@@ -64,6 +64,9 @@ within 30 um of the pins. The parser then finds the L2, L3 and L4 offsets and
 builds the 40-bit classification key as the interface document describes.
 The classifier compares the key with the 64 ternary rules written over AHB,
 and the lowest matching rule gives the class (class 0 when none matches).
+A rule's class is written a cycle after its other fields, because the class
+is read a stage after the match, so each header takes match and class from
+one table.
 
 The thread picker rotates over the six partitions, skipping a partition that
 has no free thread or no dispatch credit, then over the partition's six cores,
@@ -151,7 +154,8 @@ holds eight ranges of 32 bits, each a base (window start, ``l2``, ``l3`` or
 into the set of window lines that they touch and queues those lines as
 requests, in slot order. A template of an invalid class fetches nothing. The
 expander returns a dispatch credit to the top when its dispatch queue has
-room.
+room. A release drops the thread's lines from every stage of the expander,
+so no line of a released thread leaves it after the release.
 
 Line-state tracker
 ~~~~~~~~~~~~~~~~~~
@@ -356,6 +360,10 @@ loaded and left only then.
 
 ``rst_n`` is asserted asynchronously and released synchronously through
 ``pfe_reset_sync``. The partitions get the synchronized reset from the top.
+The AHB slave sees ``rst_n`` through a ``pfe_reset_sync`` of its own on
+``hclk``, which asserts at once, so a transfer that waits for its answer
+when the clk domain enters reset is withdrawn and issued again after the
+reset, even when its answer was already on its way.
 ``hresetn`` is different: the AHB fabric already releases it on an
 ``hclk`` edge, as the protocol requires, so it is the synchronous reset of
 the hclk logic as it comes, timed like any bus input. A synchronizer there
@@ -427,8 +435,8 @@ Modes
      - March C- on all macros through the BIST path
 
 ``test_mode`` comes from the TAP's SCAN_MODE instruction. It holds every
-macro's chip enable inactive, blocks BIST starts and blocks configuration
-writes. Clock gates open on ``scan_en``. The four mode names are used in
+macro's chip enable inactive, blocks BIST starts and configuration writes,
+and answers template reads with 0. Clock gates open on ``scan_en``. The four mode names are used in
 every SDC and sign-off configuration.
 
 Memories
