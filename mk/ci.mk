@@ -12,9 +12,10 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: all steps passed"
 
-# Reference model, vectors and the project checks' own cases
+# Reference model, vectors, the top's unit benches and the project checks' own cases
 ci-quick: designs-check
 	$(MAKE) model-test
+	$(MAKE) top-test
 	$(MAKE) vectors CHECK=1
 	$(MAKE) test-check-floorplan
 	$(MAKE) test-route-check
