@@ -8,7 +8,7 @@ PART_BUILD := $(BUILD)/part
 PART_VERILATOR := verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 PART_MODELS := tb/models/fakeram7_64x256.sv tb/models/ICGx1_ASAP7_75t_R.sv
 PART_CLUSTER_TESTS := hit_latency hit_stream forward release shifted_edit \
-  release_during_edit misses miss_burst oldest_woken expand_rate dispatch_credit \
+  release_during_edit release_run misses miss_burst oldest_woken expand_rate dispatch_credit \
   edit_limits template_staging absent stress reset bist
 
 .PHONY: part-test part-lint

@@ -941,6 +941,204 @@ module part_cluster_tb;
     end
   endtask
 
+  // Follow the slot requests of one thread against the handle of its packet
+  bit                watch_armed = 0;
+  int                watch_core = 0;
+  int                watch_thread = 0;
+  logic [ADDR_W-1:0] watch_handle;
+  bit                watch_seen [SLOTS_TB];
+
+  always @(posedge clk) begin
+    if (watch_armed && req_valid && !req_tag[TAG_KIND] && int'(req_tag[TAG_CORE_LSB +: CORE_W]) == watch_core
+        && int'(req_tag[TAG_THREAD_LSB +: THREAD_W]) == watch_thread) begin
+      int slot;
+      slot = int'(req_tag[TAG_INDEX_LSB +: SLOT_W]);
+      if (req_addr !== watch_handle + ADDR_W'(slot)) begin
+        fail($sformatf("core %0d thread %0d slot %0d: request for line %h, the packet's line is %h", watch_core,
+                       watch_thread, slot, req_addr, watch_handle + ADDR_W'(slot)));
+      end else begin
+        watch_seen[slot] = 1;
+      end
+    end
+  end
+
+  // Note a release of core 0 thread 0 that meets its run in the expander,
+  // either as the dispatch enters the run register or as the run passes a
+  // line on with more lines left, and whether a line of thread 1 still
+  // waits in the candidate stage as the next packet reaches the tracker
+  int late_kills = 0;
+  int direct_kills = 0;
+  bit stage_held = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && dut.u_expander.release_hit[0][0]) begin
+      if (dut.u_expander.run_take && dut.u_expander.queue_core_select[0]
+          && dut.u_expander.queue_thread_select[0] && !dut.u_expander.queue_killed) begin
+        late_kills++;
+      end
+      if (dut.u_expander.next_load && dut.u_expander.run_core_select[0] && dut.u_expander.run_thread_select[0]
+          && $countones(dut.u_expander.run_lines) > 1) begin
+        direct_kills++;
+      end
+    end
+    if (watch_armed && dut.u_expander.packet_valid && dut.u_expander.packet_core[0]
+        && dut.u_expander.packet_thread[0]) begin
+      stage_held = dut.u_expander.cand_valid && !dut.u_expander.cand_done && dut.u_expander.cand_core == 0
+                   && dut.u_expander.cand_thread == 1;
+    end
+  end
+
+  localparam int DEMAND_READS = 4;
+
+  // Present reads of the first slots of a thread back to back, and leave
+  // them to be answered
+  task automatic present_misses(input int core, input int thread, input int count);
+    core_rd_valid[core] = 1'b1;
+    for (int index = 0; index < count; index++) begin
+      returned[core][index] = 0;
+      core_rd_thread[core*THREAD_W +: THREAD_W] = THREAD_W'(thread);
+      core_rd_addr[core*RD_ADDR_W +: RD_ADDR_W] = RD_ADDR_W'(2 * index);
+      core_rd_tag[core*RD_TAG_W +: RD_TAG_W] = RD_TAG_W'(index);
+      @(posedge clk);
+      while (!core_rd_ready[core]) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+    end
+    core_rd_valid[core] = 1'b0;
+  endtask
+
+  // Release core 0 thread 0 a few cycles after the dispatch of a four-line
+  // packet, while demand misses of cores 1 to 5 keep the request port busy
+  // and a line of thread 1 waits in the expander's candidate stage. Each
+  // release is reported at once, since no line of the packet has left, and
+  // the thread is dispatched again with the same class. A line of the
+  // former packet that outlived the release would leave afterwards under
+  // the new packet's tag and fill slot 0 with the former packet's bytes.
+  // The release is swept over ten cycles, which take in the cycle of the
+  // run's take and that of its first line's move.
+  task automatic test_release_run();
+    logic [31:0] words [8];
+    int          late_runs;
+    int          direct_runs;
+    $display("test release_run");
+
+    // Write class 3 with line 0 alone
+    foreach (words[index]) words[index] = '0;
+    words[0] = range_word(0, 0, 32);
+    write_template(3, words);
+    late_runs = 0;
+    direct_runs = 0;
+
+    for (int delay = 0; delay < 10; delay++) begin
+      logic [ADDR_W-1:0] handle_former;
+      logic [ADDR_W-1:0] handle_new;
+      int                late_before;
+      int                direct_before;
+      int                errors_before;
+      int                count;
+      string             variant;
+      handle_former = 24'h070000 + 24'(delay) * 24'h200;
+      handle_new = 24'h071000 + 24'(delay) * 24'h200 + 24'h5;
+      wait_cycles_until_idle(300);
+      errors_before = errors;
+      memory.hold = 1;
+
+      // Give cores 1 to 5 packets without template lines
+      for (int core = 1; core < NCORE; core++) begin
+        dispatch(core, 0, 24'h080000 + 24'(delay) * 24'h400 + 24'(core) * 24'h40, 0);
+      end
+      wait_cycles_until_idle(100);
+
+      // Start the demand misses with the one-line packet of thread 1, then
+      // dispatch the four-line packet and release it
+      for (int core = 1; core < NCORE; core++) begin
+        automatic int worker = core;
+        fork
+          present_misses(worker, 0, DEMAND_READS);
+        join_none
+      end
+      dispatch(0, 1, 24'h090000 + 24'(delay) * 24'h10, 3);
+      late_before = late_kills;
+      direct_before = direct_kills;
+      // Release no sooner than the core can, a cycle after the dispatch
+      // notice
+      fork
+        dispatch(0, 0, handle_former, 1);
+        begin
+          @(posedge clk iff (dsp_valid && dsp_core == 0 && dsp_thread == 0));
+          repeat (delay + 3) @(negedge clk);
+          release_thread(0, 0);
+        end
+      join
+      count = 0;
+      while (!reported[0][0] && count < 100) begin
+        step();
+        count++;
+      end
+      if (!reported[0][0]) begin
+        fail("release of the former packet not reported");
+      end
+
+      // Dispatch the thread again and follow its requests
+      foreach (watch_seen[slot]) watch_seen[slot] = 0;
+      watch_core = 0;
+      watch_thread = 0;
+      watch_handle = handle_new;
+      watch_armed = 1;
+      stage_held = 0;
+      dispatch(0, 0, handle_new, 1);
+      step(40);
+
+      // Return every line, then check the demand reads and the new packet
+      memory.hold = 0;
+      count = 0;
+      while (memory.pending.size() != 0 && count < 200) begin
+        step();
+        count++;
+      end
+      step(20);
+      for (int core = 1; core < NCORE; core++) begin
+        for (int index = 0; index < DEMAND_READS; index++) begin
+          if (!returned[core][index]) begin
+            fail($sformatf("core %0d demand read %0d not answered", core, index));
+          end else if (returned_data[core][index] !== expected_word(core, 0, 2 * index)) begin
+            fail($sformatf("core %0d demand read %0d data", core, index));
+          end
+        end
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!watch_seen[slot]) begin
+          fail($sformatf("line %h of slot %0d of the new packet never requested", handle_new + ADDR_W'(slot), slot));
+        end
+      end
+      read_window(0, 0);
+      watch_armed = 0;
+
+      // Tell which cycle of the run the release met
+      variant = "";
+      if (late_kills != late_before) begin
+        variant = " at the run's take";
+        late_runs += int'(stage_held);
+      end else if (direct_kills != direct_before) begin
+        variant = " at a line's move from the run";
+        direct_runs += int'(stage_held);
+      end
+      $display("release_run: release %0d cycles after the dispatch%s, thread 1 %s the candidate stage, %0d errors",
+               delay + 3, variant, stage_held ? "still in" : "out of", errors - errors_before);
+      for (int core = 0; core < NCORE; core++) begin
+        release_thread(core, 0);
+      end
+      release_thread(0, 1);
+    end
+    wait_cycles_until_idle(300);
+    $display("release_run: %0d releases met the run's take and %0d a line's move, behind a waiting candidate",
+             late_runs, direct_runs);
+    if (late_runs == 0 || direct_runs == 0) begin
+      fail("no release met the run's take, or none a line's move, behind a waiting candidate");
+    end
+  endtask
+
   // Read misses on several threads, with random latency
   task automatic test_misses();
     longint accepted;
@@ -1538,6 +1736,7 @@ module part_cluster_tb;
     if (name == "all" || name == "release") test_release_in_flight();
     if (name == "all" || name == "shifted_edit") test_shifted_edit();
     if (name == "all" || name == "release_during_edit") test_release_during_edit();
+    if (name == "all" || name == "release_run") test_release_run();
     if (name == "all" || name == "misses") test_misses();
     if (name == "all" || name == "miss_burst") test_miss_burst();
     if (name == "all" || name == "expand_rate") test_expand_rate();
