@@ -207,8 +207,10 @@ module pfe_tb;
   int cycle = 0;
   int reset_low_count = 0;
   int reset_high_count = 0;
+  int reset_fall_count = 0;
   int low_now;
   int high_now;
+  int fall_now;
   logic no_transfer;
   logic core_draining;
   logic no_request;
@@ -220,8 +222,13 @@ module pfe_tb;
   assign low_now = rst_n ? 0 : reset_low_count + 1;
   assign high_now = rst_n ? reset_high_count + 1 : 0;
   assign no_transfer = !rst_n || high_now - 1 < QUIET_CYCLES;
-  assign core_draining = !rst_n && low_now - 1 <= CORE_STOP;
-  assign no_request = (!rst_n && low_now - 1 > REQUEST_STOP) || (rst_n && high_now - 1 < QUIET_CYCLES);
+
+  // A pulse of rst_n shorter than CORE_STOP cycles is counted on from its
+  // assertion after the release, since the ports may drain until then.
+  assign fall_now = !rst_n ? low_now
+                    : (reset_fall_count > 0 && reset_fall_count <= CORE_STOP) ? reset_fall_count + 1 : 0;
+  assign core_draining = fall_now > 0 && fall_now - 1 <= CORE_STOP;
+  assign no_request = !(fall_now > 0 && fall_now - 1 <= REQUEST_STOP) && (!rst_n || high_now - 1 < QUIET_CYCLES);
   assign exempt = !rst_n || high_now - 1 <= QUIET_MAX;
 
   // Core, header and bank ports carry no defined traffic in test mode
@@ -513,6 +520,7 @@ module pfe_tb;
   always @(posedge clk) begin
     cycle <= cycle + 1;
     reset_low_count <= low_now;
+    reset_fall_count <= fall_now;
     reset_high_count <= (high_now > 100000) ? 100000 : high_now;
   end
 

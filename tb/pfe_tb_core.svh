@@ -569,7 +569,7 @@
     end
 
     // ready held low
-    if (core_rd_ready[core] === 1'b1 && rst_n && ready_return[core] < 0) begin
+    if (core_rd_ready[core] === 1'b1 && rst_n && !core_draining && ready_return[core] < 0) begin
       ready_return[core] = cycle - reset_rise_cycle;
     end
     if (core_rd_ready[core] !== 1'b1) begin

@@ -1784,23 +1784,21 @@
   endtask
 
   // Read the registers that the test-mode writes aim at, and check that no
-  // BIST run started. Template reads in test mode are left open by the
-  // interface, so templates are read back only after it.
+  // BIST run started. Template reads give 0 in test mode.
   task automatic expect_configuration_unchanged(input logic [255:0] template_words);
     read_register_expect(REG_CTRL, 32'h1);
     read_register_expect(REG_TMPL_SEL, 32'h0);
     read_register_expect(reg_rule(20, 0), 32'h0);
     read_register_expect(reg_thread_en(4), {4{8'((1 << THREADS) - 1)}});
-    if (!scan_window) begin
-      read_register_expect(reg_template(11, 0), template_words[31:0]);
-      read_register_expect(reg_template(11, 7), template_words[255:224]);
-    end
+    read_register_expect(reg_template(11, 0), scan_window ? 32'h0 : template_words[31:0]);
+    read_register_expect(reg_template(11, 7), scan_window ? 32'h0 : template_words[255:224]);
     read_register_expect(REG_BIST_STATUS, 32'h0, 32'h7);
   endtask
 
   // TAP
   task automatic test_tap();
     logic [255:0] template_words;
+    logic [255:0] class_words;
     logic [511:0] data_out;
     logic [297:0] status;
     logic [31:0] ahb_status;
@@ -1832,11 +1830,24 @@
     template_words[31:0] = template_range(1'b1, BASE_L3, 8, 40);
     template_words[255:224] = template_range(1'b1, BASE_ZERO, 0, 32);
     write_template(11, template_words);
+    for (int word = 0; word < 8; word++) begin
+      class_words[32*word +: 32] = template_range(1'b1, 2'(word % 4), 12 * word - 20, 24 + 5 * word);
+    end
+    write_template(3, class_words);
+    for (int word = 0; word < 8; word++) begin
+      read_register_expect(reg_template(3, word), class_words[32*word +: 32]);
+    end
     enter_test_mode();
     u_tap.shift_dr(4, 512'h5, data_out);
     if (data_out[3:0] !== 4'b1010) begin
       fail($sformatf("SCAN_MODE data register shifted out %b, expected 1010", data_out[3:0]));
     end
+
+    // read every word of a written template in test mode
+    for (int word = 0; word < 8; word++) begin
+      read_register_expect(reg_template(3, word), 32'h0);
+    end
+    progress("template reads in test mode give 0");
     u_ahb.write(REG_CTRL, 32'h0);
     u_ahb.write(REG_TMPL_SEL, 32'h5);
     u_ahb.write(reg_rule(20, 0), 32'h1234_5678);
@@ -1850,6 +1861,9 @@
     u_tap.expect_idcode("after SCAN_MODE");
     leave_test_mode();
     expect_configuration_unchanged(template_words);
+    for (int word = 0; word < 8; word++) begin
+      read_register_expect(reg_template(3, word), class_words[32*word +: 32]);
+    end
     progress("writes and starts ignored in test mode");
     program_workload();
     set_core_mode(MODE_WORKLOAD);
@@ -2156,6 +2170,134 @@
     progress("fail flags and addresses read on the TAP");
   endtask
 
+  // clk resets that meet a register transfer
+  task automatic ctrl_access(input bit write_flag, output logic [31:0] data);
+    if (write_flag) begin
+      u_ahb.write(REG_CTRL, 32'h0);
+    end else begin
+      u_ahb.read(REG_CTRL, data);
+    end
+  endtask
+
+  // Wait for the address phase of the next transfer, then for the given
+  // clk edge after it, and a little more, since rst_n falls between edges.
+  task automatic wait_after_address(input int edge_count);
+    wait (ahb_hsel === 1'b1);
+    @(posedge hclk);
+    repeat (edge_count + 1) @(posedge clk);
+    #(period_ns * 0.37);
+  endtask
+
+  // Find the edges after the address phase at which the register block's
+  // acknowledge is first seen high and the transfer has first ended.
+  task automatic measure_ctrl_access(input bit write_flag, output int acknowledge_edge, output int end_edge);
+    logic [31:0] data;
+    acknowledge_edge = -1;
+    end_edge = -1;
+    fork
+      ctrl_access(write_flag, data);
+      begin
+        wait_after_address(0);
+        for (int edge_count = 0; end_edge < 0 && edge_count < 200; edge_count++) begin
+          if (acknowledge_edge < 0 && dut.u_ctrl.u_cfg_regs.acknowledge === 1'b1) begin
+            acknowledge_edge = edge_count;
+          end
+          if (ahb_hreadyout === 1'b1) begin
+            end_edge = edge_count;
+          end
+          @(posedge clk);
+          #(period_ns * 0.37);
+        end
+      end
+    join
+  endtask
+
+  // Drop rst_n for two cycles at each clk edge from two before the register
+  // block acknowledges a CTRL transfer to two after the transfer has ended.
+  // A transfer still waiting when rst_n falls must wait until the clk domain
+  // is out of reset, and then write CTRL or read its reset value.
+  task automatic sweep_ctrl_reset(input bit write_flag);
+    string kind;
+    int acknowledge_edge;
+    int end_edge;
+    int falls;
+    int hits;
+
+    kind = write_flag ? "write" : "read";
+    if (!write_flag) begin
+      u_ahb.write(REG_CTRL, 32'h0);
+    end
+    measure_ctrl_access(write_flag, acknowledge_edge, end_edge);
+    if (acknowledge_edge < 0 || end_edge < 0) begin
+      fail($sformatf("bench error: CTRL %s not acknowledged or not ended", kind));
+      return;
+    end
+    falls = 0;
+    hits = 0;
+    for (int edge_count = (acknowledge_edge > 2) ? acknowledge_edge - 2 : 0; edge_count <= end_edge + 2;
+         edge_count++) begin
+      logic [31:0] data;
+      logic [31:0] expected_data;
+      bit waiting;
+      real fall_ns;
+      real up_ns;
+      real end_ns;
+
+      // A read must find CTRL apart from its reset value
+      if (!write_flag) begin
+        u_ahb.write(REG_CTRL, 32'h0);
+      end
+      fork
+        ctrl_access(write_flag, data);
+        begin
+          wait_after_address(edge_count);
+          waiting = ahb_hreadyout === 1'b0;
+          hits += int'(waiting && dut.u_ctrl.u_cfg_regs.acknowledge === 1'b1);
+          fall_ns = $realtime;
+          rst_n = 1'b0;
+          fork
+            begin
+              wait_cycles(2);
+              #(period_ns * 0.21);
+              rst_n = 1'b1;
+              @(posedge dut.rst_sync_n);
+              up_ns = $realtime;
+            end
+            begin
+              wait (ahb_hreadyout === 1'b1 || !u_ahb.busy);
+              end_ns = $realtime;
+            end
+          join
+        end
+      join
+      falls++;
+
+      // check at the ports
+      if (write_flag) begin
+        u_ahb.read(REG_CTRL, data);
+      end
+      expected_data = (waiting == write_flag) ? 32'h0 : 32'h1;
+      if (waiting && end_ns < up_ns) begin
+        fail($sformatf("CTRL %s met rst_n %0d clk edges after its address phase and ended %0.2f ns later, %0.2f ns %s",
+                       kind, edge_count, end_ns - fall_ns, up_ns - end_ns, "before the clk domain left reset"));
+      end
+      if (data != expected_data) begin
+        fail($sformatf("CTRL %s %s rst_n fell %0d clk edges after its address phase: CTRL read 0x%08h, expected 0x%08h",
+                       kind, waiting ? "waiting when" : "ended before", edge_count, data, expected_data));
+      end
+
+      // let the bench check the core ports after the reset
+      while (high_now <= QUIET_MAX + 2) begin
+        @(posedge clk);
+      end
+    end
+    progress($sformatf("CTRL %s acknowledged at clk edge %0d and ended at %0d; rst_n fell at %0d edges, %0d in between",
+                       kind, acknowledge_edge, end_edge, falls, hits));
+    if (hits == 0) begin
+      fail($sformatf("no fall of rst_n came between the acknowledge and the end of the CTRL %s", kind));
+    end
+  endtask
+
   // clk reset in mid-traffic
   task automatic test_reset_clk();
     logic [31:0] data;
@@ -2212,6 +2354,11 @@
     header_mode = HEADERS_WORKLOAD;
     wait_cycles(600);
     progress("traffic after the reset checked");
+
+    // clk reset after the register block acknowledged a transfer
+    drain();
+    sweep_ctrl_reset(1'b1);
+    sweep_ctrl_reset(1'b0);
   endtask
 
   // hresetn in mid-transfer

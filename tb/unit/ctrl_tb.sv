@@ -653,6 +653,11 @@ module ctrl_tb;
     int          count_before;
     int          reset_at;
     int          late;
+    int          hits;
+    bit          waiting;
+    bit          ended_first;
+    realtime     up_at;
+    realtime     ready_at;
 
     $display("reset: AHB transfer waits while clk is in reset");
     ahb_write(ADDR_CTRL, 32'h0);
@@ -721,6 +726,45 @@ module ctrl_tb;
       ahb_write(ADDR_TMPL_SEL, 32'(trial % 6));
       ahb_expect(ADDR_TMPL_SEL, 32'(trial % 6), $sformatf("trial %0d: access after a clk reset", trial));
     end
+
+    $display("reset: clk reset between the acknowledge and the end of a write");
+    hits = 0;
+    ended_first = 0;
+    for (late = 0; late < 20 && !ended_first; late++) begin
+      fork
+        ahb_write(ADDR_CTRL, 32'h0);
+        begin
+          @(posedge dut.u_cfg_regs.acknowledge);
+          clk_cycles(late);
+          #0.05;
+          waiting = !ahb_hreadyout;
+          rst_sync_n = 1'b0;
+          fork
+            begin
+              clk_cycles(2);
+              #0.05 rst_sync_n = 1'b1;
+              up_at = $realtime;
+            end
+            begin
+              wait (ahb_hreadyout);
+              ready_at = $realtime;
+            end
+          join
+        end
+      join
+      if (waiting) begin
+        hits++;
+        check(ready_at > up_at,
+              $sformatf("write waiting %0d cycles after its acknowledge ends after the clk reset", late));
+        ahb_expect(ADDR_CTRL, 32'h0, $sformatf("write waiting %0d cycles after its acknowledge is performed", late));
+        check(!dispatch_enable, "dispatch_enable follows the write performed after the reset");
+      end else begin
+        ended_first = 1;
+        ahb_expect(ADDR_CTRL, 32'h1, "write that ended before the clk reset is cleared by it");
+      end
+    end
+    check(hits > 0 && ended_first, "clk reset placed between the acknowledge and the end of a write");
+    $display("reset: clk reset at %0d cycles from the acknowledge on, %0d of them before the write ended", late, hits);
 
     $display("reset: hresetn during a template write");
     template_latency = 60;
