@@ -40,7 +40,7 @@ east end beside the bank pins.
 | Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
 | Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
 | Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
-| Size | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all | 61,106 after synthesis, 78,504 routed | 98,653 after synthesis, 171,201 routed; 642,225 in all | r26, 3da8a8f (cells without taps, fill and decaps) |
+| Size (sign-off size check) | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all; the check allows 1.5 times each (69,000 and 52,500) | 61,170 after synthesis: passes | 98,108 after synthesis (98,031 without buffers and ties): **misses** the check's 52,500, listed in `signoff/pending` | r27, 1d38c00 |
 | RTL coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches, both levels together | | make coverage-check, d3ab9e3 |
 
 ## Status
