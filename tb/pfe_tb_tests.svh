@@ -2188,20 +2188,16 @@
     #(period_ns * 0.37);
   endtask
 
-  // Find the edges after the address phase at which the register block's
-  // acknowledge is first seen high and the transfer has first ended.
-  task automatic measure_ctrl_access(input bit write_flag, output int acknowledge_edge, output int end_edge);
+  // Find the clk edge after the address phase at which the transfer has
+  // first ended
+  task automatic measure_ctrl_access(input bit write_flag, output int end_edge);
     logic [31:0] data;
-    acknowledge_edge = -1;
     end_edge = -1;
     fork
       ctrl_access(write_flag, data);
       begin
         wait_after_address(0);
         for (int edge_count = 0; end_edge < 0 && edge_count < 200; edge_count++) begin
-          if (acknowledge_edge < 0 && dut.u_ctrl.u_cfg_regs.acknowledge === 1'b1) begin
-            acknowledge_edge = edge_count;
-          end
           if (ahb_hreadyout === 1'b1) begin
             end_edge = edge_count;
           end
@@ -2212,13 +2208,14 @@
     join
   endtask
 
-  // Drop rst_n for two cycles at each clk edge from two before the register
-  // block acknowledges a CTRL transfer to two after the transfer has ended.
-  // A transfer still waiting when rst_n falls must wait until the clk domain
-  // is out of reset, and then write CTRL or read its reset value.
+  // Drop rst_n for two cycles at each clk edge from the address phase of a
+  // CTRL transfer to two after the transfer has ended, so that the last
+  // falls come after the register block has acknowledged. A transfer still
+  // waiting when rst_n falls must wait until the clk domain is out of reset,
+  // two clk edges after rst_n rises, and then write CTRL or read its reset
+  // value.
   task automatic sweep_ctrl_reset(input bit write_flag);
     string kind;
-    int acknowledge_edge;
     int end_edge;
     int falls;
     int hits;
@@ -2227,15 +2224,14 @@
     if (!write_flag) begin
       u_ahb.write(REG_CTRL, 32'h0);
     end
-    measure_ctrl_access(write_flag, acknowledge_edge, end_edge);
-    if (acknowledge_edge < 0 || end_edge < 0) begin
-      fail($sformatf("bench error: CTRL %s not acknowledged or not ended", kind));
+    measure_ctrl_access(write_flag, end_edge);
+    if (end_edge < 0) begin
+      fail($sformatf("bench error: CTRL %s not ended", kind));
       return;
     end
     falls = 0;
     hits = 0;
-    for (int edge_count = (acknowledge_edge > 2) ? acknowledge_edge - 2 : 0; edge_count <= end_edge + 2;
-         edge_count++) begin
+    for (int edge_count = 0; edge_count <= end_edge + 2; edge_count++) begin
       logic [31:0] data;
       logic [31:0] expected_data;
       bit waiting;
@@ -2252,7 +2248,7 @@
         begin
           wait_after_address(edge_count);
           waiting = ahb_hreadyout === 1'b0;
-          hits += int'(waiting && dut.u_ctrl.u_cfg_regs.acknowledge === 1'b1);
+          hits += int'(waiting);
           fall_ns = $realtime;
           rst_n = 1'b0;
           fork
@@ -2260,7 +2256,7 @@
               wait_cycles(2);
               #(period_ns * 0.21);
               rst_n = 1'b1;
-              @(posedge dut.rst_sync_n);
+              repeat (2) @(posedge clk);
               up_ns = $realtime;
             end
             begin
@@ -2291,10 +2287,10 @@
         @(posedge clk);
       end
     end
-    progress($sformatf("CTRL %s acknowledged at clk edge %0d and ended at %0d; rst_n fell at %0d edges, %0d in between",
-                       kind, acknowledge_edge, end_edge, falls, hits));
-    if (hits == 0) begin
-      fail($sformatf("no fall of rst_n came between the acknowledge and the end of the CTRL %s", kind));
+    progress($sformatf("CTRL %s ended at clk edge %0d; rst_n fell at %0d edges, %0d of them while it waited",
+                       kind, end_edge, falls, hits));
+    if (hits < end_edge) begin
+      fail($sformatf("only %0d falls of rst_n came while the CTRL %s waited, expected %0d", hits, kind, end_edge));
     end
   endtask
 
