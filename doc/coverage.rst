@@ -125,13 +125,13 @@ These figures are from ``make coverage-check`` on the current RTL.
      - Reached
      - Coverage
    * - Lines
-     - 2348 of 2352
+     - 2359 of 2363
      - 99.8%
    * - Branches
-     - 751 of 754
-     - 99.6%
+     - 756 of 758
+     - 99.7%
 
-Of 35 modules with points, three are below 100%. ``pfe_tracker_bank``
+Of 35 modules with points, two are below 100%. ``pfe_tracker_bank``
 has no decision arms, so it has no branch figure.
 
 .. list-table::
@@ -140,9 +140,6 @@ has no decision arms, so it has no branch figure.
    * - Module
      - Lines
      - Branches
-   * - ``pfe_write_queue``
-     - 100.0%
-     - 92.3% (12 of 13)
    * - ``pfe_edit_aligner``
      - 99.1%
      - 98.8% (85 of 86)
@@ -150,7 +147,7 @@ has no decision arms, so it has no branch figure.
      - 99.4%
      - 98.9% (93 of 94)
 
-The three missed points are listed below. None of them is known to be
+The two missed points are listed below. None of them is known to be
 unreachable, so none is excluded.
 
 .. list-table::
@@ -159,9 +156,6 @@ unreachable, so none is excluded.
 
    * - Point
      - What reaches it
-   * - ``pfe_write_queue`` line 93, first arm of ``hit == '1 ? ...``
-     - Two queued writes to the same local-buffer word, both matching a
-       read
    * - ``pfe_edit_aligner`` line 392, first arm of
        ``build_slot < record.base``
      - The aligner building a slot below the edit's base slot
@@ -169,6 +163,5 @@ unreachable, so none is excluded.
      - A dispatch that waits for the template memory while a configuration
        access holds it, and is sent from its entry afterwards
 
-A full run from an empty build folder took 2 min 39 s on 4 threads, of which
-87 s built the top-level bench and 42 s the two unit benches. With the
-benches already built, ``make coverage-check`` took 34 s.
+A run with the top-level bench already built took 2 min 26 s on 4 threads,
+beside layout runs.
