@@ -85,8 +85,10 @@ set east_band_width 30.0
 # there, while the middle of the spine stayed sparse. At 0.5 the east
 # region spread about 290 um along the spine, and its stores still
 # overflowed all tracks on two edges once the partitions' views changed
-# (run r23); 0.45 spreads it about 320 um.
-set region_density 0.45
+# (run r23). At 0.45, about 320 um, the stores' gated clock subtrees of a
+# later netlist came out up to 676 ps late with 160 ps of skew (run r27).
+# 0.40 spreads the region about 360 um and keeps them within 650 and 120 ps.
+set region_density 0.40
 set spine_regions {
   {^g_part\[(\d)\]\.u_port\.} port
   {^g_part\[(\d)\]\.g_\w+\[(\d)\]\.} stage
