@@ -23,15 +23,15 @@ pfe_cluster,bench_steady_start_ns,1281.7
 pfe_cluster,bench_template_lines_per_header,4
 pfe_cluster,bench_transfers_dropped_in_reset,216
 pfe_cluster,bench_write_cut_by_reset_done,1
-pfe_cluster,cell_area_um2,13176.4
+pfe_cluster,cell_area_um2,13250.6
 pfe_cluster,core_area_um2,39594.1
 pfe_cluster,die_area_um2,39594.1
 pfe_cluster,excepted_endpoints,0
 pfe_cluster,exceptions,2
-pfe_cluster,hold_slack_ns,0.008984
+pfe_cluster,hold_slack_ns,0.009051
 pfe_cluster,period_ns,0.6666
-pfe_cluster,power_mw,99.3151
-pfe_cluster,setup_slack_ns,0.031137
-pfe_cluster,synth_cells,61099
-pfe_cluster,timed_endpoints,176998
-pfe_cluster,wire_length_um,748499
+pfe_cluster,power_mw,102.045
+pfe_cluster,setup_slack_ns,0.038691
+pfe_cluster,synth_cells,61170
+pfe_cluster,timed_endpoints,177006
+pfe_cluster,wire_length_um,735534

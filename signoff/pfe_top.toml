@@ -43,11 +43,11 @@ gds = "build/pfe_cluster/final/pfe_cluster.gds"
 lib = { SS = "build/pfe_cluster/views/pfe_cluster_SS.lib", TT = "build/pfe_cluster/views/pfe_cluster_TT.lib", FF = "build/pfe_cluster/views/pfe_cluster_FF.lib" }
 
 # Each partition's power at the workload, from its own whole run (run
-# r24). The command takes it from that run only while the partition's GDS
+# r27). The command takes it from that run only while the partition's GDS
 # is byte for byte the one that run read, and the GDS stream carries the
 # time it was written.
 [power]
-macro_mw.pfe_cluster = 99.3
+macro_mw.pfe_cluster = 102.1
 
 # Scan pins carry no data outside shift. They keep half the cycle there, as
 # in shift, so that the chains stay timed in every mode.
