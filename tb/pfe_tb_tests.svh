@@ -1769,6 +1769,88 @@
     enable_all_threads();
     read_register_expect(REG_STATUS, 32'h0, 32'h6);
     progress("dispatch control and thread enables checked");
+
+    template_accesses_beside_dispatches();
+  endtask
+
+  // Template accesses beside dispatches
+  localparam int SPARE_CLASS = 40;
+
+  // At one header a cycle the dispatch bus carries a packet in every cycle,
+  // and a template access travels beside one of them. A commit of word 7
+  // reaches every partition, so in exactly one partition it takes the
+  // template memory in the cycle that a packet arrives, and that packet
+  // reads its template from the expander's queue a cycle late. A template
+  // read does the same in one partition out of six. No workload template
+  // holds all of another's lines, so a packet that reads another class's
+  // template requests a line that its own class does not name.
+  task automatic template_accesses_beside_dispatches();
+    logic [255:0] spare_words;
+    int read_class [16];
+    int read_word [16];
+
+    // Give the spare class words 0 to 6 once, so that each later write of
+    // word 7 alone commits a known template.
+    program_workload();
+    spare_words = '0;
+    spare_words[31:0] = template_range(1'b1, BASE_L2, 3, 90);
+    spare_words[63:32] = template_range(1'b1, BASE_ZERO, 200, 40);
+    write_template(SPARE_CLASS, spare_words);
+
+    // Bring the workload up to one header a cycle
+    set_core_mode(MODE_WORKLOAD);
+    header_mode = HEADERS_WORKLOAD;
+    wait_cycles(100);
+
+    // Run one list for each partition. It selects the partition, alternates
+    // commits of the spare class with reads of the workload's templates, and
+    // reads back the last commit.
+    for (int part = 0; part < PARTS; part++) begin
+      u_ahb.list_write = '{default: 1'b1};
+      u_ahb.list_size = '{default: 3'd2};
+      u_ahb.list_addr[0] = REG_TMPL_SEL;
+      u_ahb.list_wdata[0] = 32'(part);
+      for (int index = 1; index < 15; index++) begin
+        if (index % 2 == 1) begin
+          u_ahb.list_addr[index] = reg_template(SPARE_CLASS, 7);
+          u_ahb.list_wdata[index] = random_word();
+        end else begin
+          read_class[index] = random_below(4);
+          read_word[index] = random_below(8);
+          u_ahb.list_write[index] = 1'b0;
+          u_ahb.list_addr[index] = reg_template(read_class[index], read_word[index]);
+        end
+      end
+      u_ahb.list_write[15] = 1'b0;
+      u_ahb.list_addr[15] = reg_template(SPARE_CLASS, 7);
+      u_ahb.run_list(16);
+      templates[SPARE_CLASS][255:224] = u_ahb.list_wdata[13];
+
+      // Check the responses
+      for (int index = 0; index < 16; index++) begin
+        if (u_ahb.list_error[index]) begin
+          fail($sformatf("AHB transfer %0d at 0x%03h got an ERROR response", index, u_ahb.list_addr[index]));
+        end
+      end
+      for (int index = 2; index < 15; index += 2) begin
+        if (u_ahb.list_rdata[index] != templates[read_class[index]][32*read_word[index] +: 32]) begin
+          fail($sformatf("partition %0d template %0d word %0d read 0x%08h under dispatches, expected 0x%08h", part,
+                         read_class[index], read_word[index], u_ahb.list_rdata[index],
+                         templates[read_class[index]][32*read_word[index] +: 32]));
+        end
+      end
+      if (u_ahb.list_rdata[15] != templates[SPARE_CLASS][255:224]) begin
+        fail($sformatf("partition %0d template %0d word 7 read 0x%08h after commits under dispatches, expected 0x%08h",
+                       part, SPARE_CLASS, u_ahb.list_rdata[15], templates[SPARE_CLASS][255:224]));
+      end
+    end
+
+    // Drain, and check that the spare class kept its staged words
+    u_ahb.write(REG_TMPL_SEL, 32'h0);
+    drain();
+    read_register_expect(reg_template(SPARE_CLASS, 0), spare_words[31:0]);
+    progress($sformatf("%0d template commits and %0d template reads beside dispatches checked", 7 * PARTS,
+                       8 * PARTS));
   endtask
 
   // Stop the port checks before test mode begins. They start again once
