@@ -125,13 +125,13 @@ These figures are from ``make coverage-check`` on the current RTL.
      - Reached
      - Coverage
    * - Lines
-     - 2359 of 2363
-     - 99.8%
+     - 2361 of 2363
+     - 99.9%
    * - Branches
-     - 756 of 758
-     - 99.7%
+     - 757 of 758
+     - 99.9%
 
-Of 35 modules with points, two are below 100%. ``pfe_tracker_bank``
+Of 35 modules with points, one is below 100%. ``pfe_tracker_bank``
 has no decision arms, so it has no branch figure.
 
 .. list-table::
@@ -143,12 +143,9 @@ has no decision arms, so it has no branch figure.
    * - ``pfe_edit_aligner``
      - 99.1%
      - 98.8% (85 of 86)
-   * - ``pfe_expander``
-     - 99.4%
-     - 98.9% (93 of 94)
 
-The two missed points are listed below. None of them is known to be
-unreachable, so none is excluded.
+The missed point is listed below. It is not known to be
+unreachable, so it is not excluded.
 
 .. list-table::
    :header-rows: 1
@@ -159,9 +156,7 @@ unreachable, so none is excluded.
    * - ``pfe_edit_aligner`` line 392, first arm of
        ``build_slot < record.base``
      - The aligner building a slot below the edit's base slot
-   * - ``pfe_expander`` line 276, ``if (send_waiting && next_send[entry])``
-     - A dispatch that waits for the template memory while a configuration
-       access holds it, and is sent from its entry afterwards
+
 
 A run with the top-level bench already built took 2 min 26 s on 4 threads,
 beside layout runs.
