@@ -766,12 +766,49 @@
     read_all(core, thread);
     release_thread(core, thread);
     progress("edits with lines in flight done");
+    zero_lines_before_fetches();
+    progress("zero lines rebuilt ahead of their dropped fetches");
 
     release_while_edits_wait();
     progress("notices waiting behind other edits dropped by their release");
     edit_beside_held_thread();
     enable_all_threads();
     progress("hits of a thread beside an edited one checked");
+  endtask
+
+  // A notice that inserts bytes from the start of a line up to byte 254
+  // turns every line it covers into zeros, which the aligner writes without
+  // a fetch. Presented while the template fetches are still out, it gets
+  // those lines written ahead of their template lines, which must then be
+  // dropped. The delay after the dispatch notice is swept because the
+  // meeting is not visible at the ports.
+  task automatic zero_lines_before_fetches();
+    localparam int CORE = 32;
+    int core;
+    int thread;
+    logic [23:0] handle;
+    int rounds;
+
+    rounds = 0;
+    for (int thread_index = 0; thread_index < THREADS; thread_index++) begin
+      enable_only(CORE, thread_index);
+      for (int line = 0; line < 8; line += 4) begin
+        for (int delay = 4; delay < 14; delay++) begin
+          dispatch_header(KIND_IPV4_TCP, core, thread, handle);
+          if (core != CORE || thread != thread_index) begin
+            fail($sformatf("packet went to core %0d thread %0d with only core %0d thread %0d enabled", core,
+                           thread, CORE, thread_index));
+            return;
+          end
+          wait_cycles(delay);
+          send_edit(core, thread, 32 * line, 255 - 32 * line);
+          read_all(core, thread);
+          release_thread(core, thread);
+          rounds++;
+        end
+      end
+    end
+    progress($sformatf("core %0d: %0d packets read after zero lines were inserted", CORE, rounds));
   endtask
 
   // Every core holds packets on thread 0 and its last thread. Thread 0 is
