@@ -95,10 +95,10 @@ are written up in ``tests/cases/model_*.txt``.
      - Serious
      - Port registers along the outer edge, buffer pairs facing 15 um
        channels, partitions of about 245 x 118 um.
-     - Run r23 (commit 3da8a8f): the partition's global route has 23
-       edges over the 25% reserve and none over all tracks, and routes
+     - Run r27 (commit 1d38c00's RTL): the partition's global route has
+       23 edges over the 25% reserve and none over all tracks, and routes
        with no violation (runs r04 and r19 read 36 and 42 edges); its
-       whole sign-off run r24 passes routing, DRC and LVS
+       whole sign-off run passes routing, DRC and LVS
    * - DR-11
      - The 2,500 bank pins take 85% of the M4 and M6 tracks of an 80 um
        spine end.
@@ -107,16 +107,16 @@ are written up in ``tests/cases/model_*.txt``.
        half the tracks.
      - Run r06: the 2,496 east pins sit on M4 and M6 clear of the M6
        straps, and the top routes with no violation; so it does again in
-       run r23 (commit 3da8a8f), with 801 gcell edges over the 25% reserve,
-       all at the crossbars' east end, and none over all tracks (1,844 in
-       run r19)
+       run r27 (commit 1e42e38), with 1,604 gcell edges over the 25%
+       reserve, all at the crossbars' east end, and none over all tracks
+       (801 in run r23, 1,844 in run r19)
    * - DR-12
      - Sizing at 62% on plain flops reaches about 66% after the scan swap and
        hold buffers.
      - Minor
      - Size on the scan-swapped area plus about 15%, and confirm on the
        placed design.
-     - Run r23 (commit 3da8a8f): 58.5% placed (``make check-floorplan``)
+     - Run r27 (commit 1e42e38): 58.6% placed (``make check-floorplan``)
        and 61% routed (run r04 read 58% and 61%); the floorplan check in CI
        holds the placed utilization
    * - DR-13
@@ -135,9 +135,9 @@ are written up in ``tests/cases/model_*.txt``.
        mean arrival and each partition copy's within 20.7 ps of the copy's
        mean (``make flat-timing``, judged by ``make
        check-layout-figures``). Run r07 had read the bank port registers
-       81 ps from the mean on the layout of commit 2ee630c. Run r23 (commit
-       3da8a8f): the top's port registers lie within 14.3 ps of the top's
-       mean and each copy's within 15.3 ps, in flat timing of every mode at
+       81 ps from the mean on the layout of commit 2ee630c. Run r27 (commit
+       1e42e38): the top's port registers lie within 22.8 ps of the top's
+       mean and each copy's within 15.8 ps, in flat timing of every mode at
        SS and FF
    * - DR-15
      - M/D/1 gives a mean queue, not the chance of exceeding a depth.
