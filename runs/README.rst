@@ -85,3 +85,7 @@ Each run that decided something has a short record beside it.
        search of seconds from each input), the four audit checks under
        tool rows with their stand-ins, and the top's routing rule check,
        which passes
+   * - ``r27_rtl_mends_and_relayout.rst``
+     - Four RTL mends with their tests, the top's crossbar region at 0.40
+       for the new netlist's clock tree, the partition's whole run (SIGNOFF
+       PASS) and the top's sign-off in parts

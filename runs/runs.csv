@@ -40,3 +40,8 @@ r23,3da8a8f,pfe_top,final,8.76,0,6.65,0,0,,98653,flat timing: crossbar region at
 r24,3da8a8f,pfe_cluster,signoff,31.14,0,8.98,0,0,39594,61099,whole sign-off run: SIGNOFF PASS; IR 0.441% VDD 0.424% VSS; power 99.32 mW
 r25,3da8a8f,pfe_top,signoff,6.2,0,4.2,0,,,98653,sign-off in parts: slack IR DRC LVS levels pass; port buffers open under a tool row; routing rule check not reported at the record
 r26,3da8a8f,pfe_top,signoff,,,,,,,98653,audit probe: 18.1 million path arrivals and 2.7 to 5.3 s a search from an input; early run on the routed top passes sdc constrained exceptions; flat timing slew 59.86 ps at SS and check_setup clean; routing rule check passes
+r27,1d38c00,pfe_top,final,6.02,0,-6.77,1491,0,,98108,flat timing with the crossbar region at 0.45 on the mended RTL's netlist: insertion 676.3 ps and skew 159.9 ps at SS; not kept
+r27,1e42e38,pfe_top,final,1.76,0,4.73,1604,0,,98108,flat timing with the crossbar region at 0.40: insertion 637.4 ps and skew 118.9 ps at SS; 12858 ECO hold buffers
+r27,1d38c00,pfe_top,final,3.12,0,2.94,749,0,,98108,trial not committed: region 0.45 with the tree builder's skew bound of 100 ps; sign-off hold 3.3 ps short at FF; not kept
+r27,1d38c00,pfe_cluster,signoff,38.69,0,9.05,23,0,39594,61170,whole sign-off run: SIGNOFF PASS; IR 0.507% VDD 0.409% VSS; power 102.05 mW
+r27,1e42e38,pfe_top,signoff,0.9,0,0.5,1604,0,,98108,sign-off in parts: slack IR LVS levels pass; size open; DRC corners and routing not reported

@@ -14,7 +14,7 @@ return crossbars, an AHB-Lite slave, a JTAG TAP and the BIST sequencer, with
 
 ![Routed top level](doc/images/pfe_top.png)
 
-The routed top (M5 to M7) of commit 3da8a8f, which run r25 judges, as `make route-top` draws
+The routed top (M5 to M7) of commit 1e42e38, which run r27 judges, as `make route-top` draws
 it with `flow/picture.tcl`: six partitions in two rows of three around the
 spine, the dispatcher and control at the west end and the crossbars at the
 east end beside the bank pins.
@@ -23,89 +23,76 @@ east end beside the bank pins.
 
 | Target | Limit | Partition (`pfe_cluster`) | Top (`pfe_top`) | Run, commit |
 |---|---|---|---|---|
-| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +31.1 ps, hold +9.0 ps (sign-off) | Flat over both levels, every mode: setup +8.8 ps at SS, hold +6.7 ps at FF. Sign-off, every mode: setup +6.2 ps at SS, hold +4.2 ps at FF | r24, 3da8a8f; r23, 3da8a8f; r25, 3da8a8f |
+| Clock, SS 0.63 V 100 C | 666.6 ps in func, capture, mbist; 4 ns in shift | Met in every mode at SS and FF: setup +38.7 ps, hold +9.1 ps (sign-off) | Flat over both levels, every mode: setup +1.8 ps at SS, hold +4.7 ps at FF. Sign-off, every mode: setup +0.9 ps at SS, hold +0.5 ps at FF | r27, 1e42e38 |
 | Uncertainty, OCV | 20 ps setup, 8 ps hold, 5% derate | In every mode's constraints | In every mode's constraints | constraints/ |
 | Port budgets | header 235, bank 365, core 300, AHB 800 ps, TAP 10 ns, scan 2 ns in shift | Spine ports 400 ps, core 300 ps | As the limits give | constraints/ |
-| Clock insertion through both levels | at most 650 ps | 158 to 221 ps (SS, the flow's final report) | 490 to 610 ps (SS), flat | r23, 3da8a8f |
-| Clock skew through both levels | at most 120 ps | 34.2 ps (sign-off) | 108.0 ps within an edge (SS), flat | r24, 3da8a8f; r23, 3da8a8f |
-| Port registers near the mean arrival (DR-14) | within 30 ps | 16.4 ps from the mean at every corner (sign-off clocks check, 0 of 2,371 over) | 14.3 ps from the top's mean, flat | r24, 3da8a8f; r23, 3da8a8f |
-| SLVT share | at most 35% of cells | 21.8% of each partition's cells | 18.8% of the whole engine; the top's own cells 10.5% | r23, 3da8a8f (make check-layout-figures); r26 |
-| Utilization | 62% in partitions | 61% routed, 58.5% placed | 69% of the spine rows | r23, 3da8a8f |
-| Plain channels at the top | at most 12 um | | 10.37 um | r09 |
-| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.441% on VDD, 0.424% on VSS (sign-off) | 1.04% on VDD, 0.99% on VSS, fed at the bumps (sign-off). Sum (0.44 + 1.04)% x 1.25 = 1.85% (make check-layout-figures) | r24, 3da8a8f; r25, 3da8a8f |
-| Scan chains | 28, within 5% of the longest | 4 of 5,124 to 5,125 | 28 of 5,912 to 5,976 (1.1% under) | r23, 3da8a8f (make check-floorplan) |
-| Scan wiring | under 4% of routed signal wiring | 3.60% routed | 3.14% routed | r23, 3da8a8f (make check-layout-figures) |
-| Router violations | 0 | 0 | 0; the sign-off routing check passes | r23, 3da8a8f; r26 |
-| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | Both passed, DRC in the 792 of 3,960 windows that the deck ran on | r24, 3da8a8f; r25, 3da8a8f |
-| Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 801 over the reserve, none over all tracks | r23, 3da8a8f |
-| Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | bench, 213f09b |
-| Hit latency | at most 6 cycles | 5 cycles (bench) | | bench, 213f09b |
-| Size (sign-off size check) | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all; the check allows 1.5 times each (69,000 and 52,500) | 61,170 after synthesis: passes | 98,108 after synthesis (98,031 without buffers and ties): **misses** the check's 52,500, listed in `signoff/pending` | r27, 1d38c00 |
-| RTL coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches, both levels together | | make coverage-check, d3ab9e3 |
+| Clock insertion through both levels | at most 650 ps | 170 to 231 ps (SS, the flow's final report) | 506 to 637 ps (SS), flat | r27, 1e42e38 |
+| Clock skew through both levels | at most 120 ps | 30.0 ps (sign-off) | 118.9 ps within an edge (SS), flat | r27, 1e42e38 |
+| Port registers near the mean arrival (DR-14) | within 30 ps | 15.9 ps from the mean at every corner (sign-off clocks check, 0 of 2,370 over) | 22.8 ps from the top's mean, flat | r27, 1e42e38 |
+| SLVT share | at most 35% of cells | 22.3% of each partition's cells | 19.0% of the whole engine; the top's own cells 10.1% | r27, 1e42e38 (make check-layout-figures) |
+| Utilization | 62% in partitions | 61% routed, 58.6% placed | 69% of the spine rows | r27, 1e42e38 |
+| Plain channels at the top | at most 12 um | | 10.37 um | r27, 1e42e38 (make check-floorplan) |
+| Static IR drop at 1.25 x full-dispatch power | 3% per rail, shared 0.6% partition and 1.8% top | 0.507% on VDD, 0.409% on VSS (sign-off) | 1.08% on VDD, 0.93% on VSS, fed at the bumps (sign-off). Sum (0.51 + 1.08)% x 1.25 = 1.98% (make check-layout-figures) | r27, 1e42e38 |
+| Scan chains | 28, within 5% of the longest | 4 of 5,125 | 28 of 5,912 to 5,977 (1.1% under) | r27, 1e42e38 (make check-floorplan) |
+| Scan wiring | under 4% of routed signal wiring | 3.90% routed | 3.10% routed | r27, 1e42e38 (make check-layout-figures) |
+| Router violations | 0 | 0; the sign-off routing check passes | 0 (the flow's router and make route-check); the sign-off routing check was stopped before its verdict | r27, 1e42e38 |
+| DRC and LVS (sign-off) | no class of error beyond a stock block's | Both passed | LVS passed; DRC not run on these layouts (run r25 passed it on the earlier ones) | r27, 1e42e38 |
+| Global route overflow | none | 23 edges over the 25% reserve, none over all tracks | 1,604 over the reserve, none over all tracks | r27, 1e42e38 |
+| Sustained dispatch | 1000 headers per 1000 cycles | | 1000 (bench, workload run) | r27, 1d38c00 (sign-off bench) |
+| Hit latency | at most 6 cycles | 5 cycles (bench) | | r27, 1d38c00 (sign-off bench) |
+| Size (sign-off size check) | about 46,000 instances a partition and 35,000 at the top, about 310,000 in all; the check allows 1.5 times each (69,000 and 52,500) | 61,170 after synthesis: passes; 79,049 routed | 98,108 after synthesis (98,031 without buffers and ties): **misses** the check's 52,500, listed in `signoff/pending`; 173,259 routed, 647,553 in all | r27, 1e42e38 (routed: cells without taps, fill and decaps) |
+| RTL coverage | 90% of lines and branches | 99.9% of lines, 99.9% of branches, both levels together | | make coverage-check, 3311f05 |
 
 ## Status
 
 The partition is signed off. The top is not: its whole sign-off run
-cannot end within the eight hours that a run may take here, and the
-checks that wait on its timing audit (clocks, sdc, constrained and
-exceptions) are open under `tool:` rows, as is the port buffer rule. The
-top meets every target that its sign-off checks have measured, and the
-stand-ins named in those rows pass.
-Both levels are routed at full size with no router violation and have GDS,
-on the layouts that commit 3da8a8f builds (run r23).
+cannot end within the eight hours that a run may take here, its
+synthesized logic misses the size check, and the checks that wait on its
+timing audit (clocks, sdc, constrained and exceptions) are open under
+`tool:` rows, as is the port buffer rule. Both levels were laid out again
+from the RTL of commit 1d38c00, which mends four faults (below), with the
+flow of commit 1e42e38 (run r27). A clean build reproduces both final
+DEFs byte for byte.
 
-- Partition: the whole run r24 (commit 3da8a8f) is **SIGNOFF PASS**, every
-  mode at SS and FF: setup +31.1 ps, hold +9.0 ps, IR 0.441% on VDD and
-  0.424% on VSS against the 0.6% share, power 99.32 mW.
-- Top: run r25 on the same layouts ran every check but the timing audits
-  and the function checks on the RTL, in parts, as run r11 did. Lock,
-  size, design, structure, equiv, rtl, gatesim, grid, parasitics, macros,
-  corners, placement, crossings, power, DRC and levels pass. Setup passes
-  in every mode at SS and FF (+6.2 ps at SS, on core inputs into the
-  partitions) and so does hold (+4.2 ps at FF). IR is 1.04% on VDD and
-  0.99% on VSS against the 1.8% share, with the partitions at run r24's
-  99.3 mW. The port buffer rule fails on the
-  8,784 core ports, as before, under its `tool:` row (below). The router's rule check
-  (routing) passes, run on its own in run r26 (4.5 hours): no violation,
-  open, short or net outside the die. The 520 markers of its first two
-  passes, at 17 and 21.3 um tiles, all sat at their tiles' edges.
-- The top's whole run has no verdict. Its timing audit, which the
-  clocks, sdc, constrained and exceptions checks wait on, searches from
-  each of the top's 4,148 inputs alone, twice a mode, and each search
-  takes 2.7 to 5.3 s: the top's timing holds 18.1 million path arrivals
-  against the partition's 2.6 million (0.47 s a search). Each mode's
-  audit takes six hours or more, and two run at once by the command's
-  memory estimate, so the four modes need twelve hours or more after the
-  timing sessions (runs r23 and r26). The four checks are open under
-  `tool:` rows, and what stands in passes: the command's early run on the
-  routed top (sdc 40 of 40, constrained 33 of 33, exceptions 3 of 3, run
-  r26), flat timing's clock pin slew (at most 59.86 ps at SS against 60)
-  and `check_setup` in every mode, and the layout figures' port
-  registers. Bench, coverage and mutants passed at the top in run r21 on
-  the same RTL.
-- Flat timing of both levels (`make flat-timing`, run r23, commit
-  3da8a8f) passes in every mode at SS and FF: setup +8.8 ps at SS, hold
-  +6.7 ps at FF, insertion 490 to 610 ps and skew within an edge 108.0 ps
-  at SS. With the clock pin slew and `check_setup` added (run r26, same
-  layouts), it still passes every session: slew at most 59.86 ps at SS and
-  44.20 ps at FF, `check_setup` clean but for rst_n and trst_n, which
+- Partition: the whole run r27 is **SIGNOFF PASS**, every mode at SS and
+  FF: setup +38.7 ps, hold +9.1 ps, IR 0.507% on VDD and 0.409% on VSS
+  against the 0.6% share, power 102.05 mW.
+- Top, in parts on the same layouts (run r27): lock, design, structure,
+  equiv, rtl, placement, bench, crossings, coverage, gatesim, grid,
+  macros, power, IR (1.08% on VDD and 0.93% on VSS against the 1.8%
+  share), levels and LVS pass, and mutants passes in CI on the same RTL.
+  DRC and corners were not run on these layouts, and parasitics had no
+  verdict when this was written (run r25 passed all three on the earlier
+  ones). Slack passes every item in every mode at SS, TT and FF, setup +0.9 ps at SS
+  on core_rd_thread[80] into partition 4 and hold +0.5 ps at FF on
+  core_ed_thread[93] into partition 5. Size is open (98,031 cells against
+  52,500), and electrical passes but for the port buffer rule. The
+  routing rule check was started and stopped before its verdict; it
+  takes four to six hours here. The flow's router and `make route-check`
+  report no violation. The stand-ins of the `tool:` rows pass: the
+  command's early run on the routed top (sdc 40 of 40, constrained 33 of
+  33, exceptions 3 of 3), flat timing's slew and `check_setup`, the
+  layout figures' port registers and `make check-port-buffers`.
+- Flat timing of both levels (`make flat-timing`, run r27) passes every
+  mode at SS and FF: setup +1.76 ps at SS, hold +4.73 ps at FF, insertion
+  506 to 637 ps and skew within an edge 118.9 ps at SS, clock pin slew at
+  most 47.71 ps, `check_setup` clean but for rst_n and trst_n, which
   set_max_delay bounds.
 - The project's own checks on the same layouts: scan shift through the
   partition's 4 chains and all 28 chains, the four-state reset
-  simulation, BIST on the netlist (clean, and a stuck bit flagged at its
-  macro and address), the floorplan and scan check, the routing check and
-  the core port buffer check all pass. So does the layout figures
-  script (SLVT share, channels, scan balance and wiring, insertion, skew,
-  port registers and the IR sum of 1.85%), on the report of run r25's
-  power and IR part.
-- CI (`.ci/run` with an empty HOME, on a clean clone of commit ae80aa2)
-  passed in 39 minutes, with the flat timing cases and the new flat
-  timing parts; the later commits change records and the README.
-- The top's IR was 2.69% in run r18, and again on the layouts of run r21
-  (run r23), because the IR check draws a
-  hardened block's current at one point for each supply pin shape, and the
-  partition's abstract gave each M6 strap as one shape. The abstract now
-  cuts the straps into 10.8 um pieces (run r23).
+  simulation, BIST on the netlist (clean, and a stuck bit flagged at
+  macro 17 and address 37), the floorplan and scan check, the routing
+  check and the core port buffer check all pass. So does the layout
+  figures script (SLVT share, channels, scan balance and wiring, insertion, skew, port
+  registers and the IR sum of 1.98%), on the report of run r27's power
+  and IR part.
+- CI (`.ci/run` with an empty HOME, on a clean clone of commit 3311f05)
+  passed in 41 minutes, with its own build of both levels. The later
+  commits add a bench step, with which the top's design and bench checks
+  pass (17 of 17), and change records and the README.
+- The top's margins are thin: setup +0.9 ps and hold +0.5 ps in
+  sign-off, skew 118.9 ps against 120 ps. With the crossbar region at
+  0.45, as before, the new netlist broke the clock plan (run r27).
 
 The sign-off command's port buffer rule can't serve the top's core ports:
 the floorplan has the partitions abut the die edge, so the top wires each
@@ -125,12 +112,21 @@ Closed:
 - Floorplan, power grid, placement-ordered scan with lockup latches,
   clock trees, routing with a timing ECO stage, GDS at both levels, the
   partition's views, and equivalence of the routed netlists with the RTL.
-- The partition's sign-off (run r24).
+- The partition's sign-off (run r27).
 
-RTL freeze: the RTL is frozen at commit e7ba817, whose RTL is that of
-commit 213f09b (the request issue register); an assertion change made in
-between was taken back. A later RTL change needs a reason from a report,
-a review or a failing test.
+RTL freeze: the RTL was frozen at commit e7ba817. Four faults shown at
+the block's ports were mended after it, each with a test that fails on
+the frozen RTL and passes on the mended one:
+
+| Fault | Mend | Test |
+|---|---|---|
+| A released thread's line left the expander after the release and was fetched into the thread's next packet | 7aa572a | `make part-test`, release_run |
+| A rule's CTRL written under traffic paired its former match with its new class | b9e93c0 | `make top-test`, classifier rule writes under traffic |
+| A template read in test mode returned the macro's last output | d298854 | bench run tap; `make ctrl-test`, testmode |
+| An AHB transfer waiting at a clk reset completed inside the reset, and its write was lost | 1d38c00 | bench run reset_clk; `make ctrl-test`, reset |
+
+The RTL of commit 1d38c00 is the frozen RTL now. A later RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Using the repository
 
