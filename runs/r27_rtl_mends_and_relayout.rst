@@ -124,7 +124,8 @@ value that the interface defines at the ports (below).
 The top in parts
 ----------------
 
-The top's whole run can't end within a session here (run r26), so its
+The top's whole run can't end within the eight hours a run may take here
+(run r26), so its
 checks ran in parts on the final DEF (sha256 ab1bddd7...), each with its
 own output folder:
 
